@@ -39,16 +39,25 @@ endef
 
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan pdn scan global-place place ci ci-flow ci-signoff clean-flow FORCE
+.PHONY: synth floorplan pdn scan global-place place cts grt route ci ci-flow ci-signoff clean-flow FORCE
 
 # Power grid stage: 2_floorplan.odb to 3_pdn.odb
 include flow/power.mk
+
+# Scan shift simulation of a stage's netlist, reset X check of the RTL
+include flow/sim.mk
+
+# Layout targets that the sign-off leaves to the project
+include flow/checks.mk
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 scan: $(FLOW_BUILD)/4_scan.odb
 global-place: $(FLOW_BUILD)/5_1_global_place.odb
 place: $(FLOW_BUILD)/5_place.odb
+cts: $(FLOW_BUILD)/6_1_cts.odb
+grt: $(FLOW_BUILD)/6_2_grt.odb
+route: $(FLOW_BUILD)/6_final.odb
 
 $(STAMPS)/synth.md5: $(RTL) design.json flow/config.mk constraints/func.sdc FORCE
 	$(call update_stamp,$(RTL) design.json flow/config.mk constraints/func.sdc)
@@ -86,6 +95,24 @@ $(STAMPS)/place.md5: $(FLOW_BUILD)/5_1_global_place.odb flow/place.tcl $(STAGE_S
 $(FLOW_BUILD)/5_place.odb: $(STAMPS)/place.md5
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/5_place.log
 
+$(STAMPS)/cts.md5: $(FLOW_BUILD)/5_place.odb flow/cts.tcl flow/test_controls.tcl $(STAGE_SCRIPTS) FORCE
+	$(call update_stamp,$(FLOW_BUILD)/5_place.odb flow/cts.tcl flow/test_controls.tcl $(STAGE_SCRIPTS))
+
+$(FLOW_BUILD)/6_1_cts.odb: $(STAMPS)/cts.md5
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/6_1_cts.log
+
+$(STAMPS)/grt.md5: $(FLOW_BUILD)/6_1_cts.odb flow/global_route.tcl flow/test_controls.tcl $(STAGE_SCRIPTS) FORCE
+	$(call update_stamp,$(FLOW_BUILD)/6_1_cts.odb flow/global_route.tcl flow/test_controls.tcl $(STAGE_SCRIPTS))
+
+$(FLOW_BUILD)/6_2_grt.odb: $(STAMPS)/grt.md5
+	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOGS)/6_2_grt.log
+
+$(STAMPS)/route.md5: $(FLOW_BUILD)/6_2_grt.odb flow/detail_route.tcl flow/test_controls.tcl $(STAGE_SCRIPTS) FORCE
+	$(call update_stamp,$(FLOW_BUILD)/6_2_grt.odb flow/detail_route.tcl flow/test_controls.tcl $(STAGE_SCRIPTS))
+
+$(FLOW_BUILD)/6_final.odb: $(STAMPS)/route.md5
+	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/6_3_route.log
+
 # Continuous integration: the sign-off's function checks, the flow through
 # global placement, the early sign-off on the placed database and the
 # floorplan and scan targets
@@ -94,7 +121,7 @@ ci: ci-signoff ci-flow sram-liberty
 	$(MAKE) check-floorplan CHECK_STAGE=5_1_global_place
 
 ci-signoff:
-	$(SIGNOFF) --only lock,design,bench,mutants
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants
 
 # The flow through global placement, failing also on a constraint that
 # matches nothing in a stage that read the constraints (the kit's own
@@ -106,3 +133,6 @@ ci-flow: $(FLOW_BUILD)/5_1_global_place.odb
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)
+
+# GDS and hand-off views
+include flow/final.mk

@@ -85,7 +85,8 @@
       "+test=reset_sweep",
       "+test=errors",
       "+test=txbus",
-      "+test=model"
+      "+test=model",
+      "+test=rotation"
     ]
   },
   "spec": "doc/interface.rst",

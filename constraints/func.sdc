@@ -41,8 +41,11 @@ set sram_cells [get_lib_cells {*/fakeregfile_128x64 */fakeram7_128x64 */fakeregf
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
-# Outside drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Outside drivers and loads. The hand-off timing views are written without
+# the driver, because write_timing_model would count it into every arc.
+if {![info exists ::without_input_driver]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 set_load 10 [get_ports txo_*]
 

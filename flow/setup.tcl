@@ -5,8 +5,9 @@ set kit_dir $::env(FLOW_HOME)/platforms/asap7
 set sram_masters {fakeregfile_128x64 fakeram7_128x64 fakeregfile_64x64}
 set flavours {L R SL}
 
-# Open the stage's database, or read the kit's views for the netlist
-proc open_stage {input} {
+# Open the stage's database, or read the kit's views for the netlist, with
+# the Liberty of the given corners
+proc open_stage {input {corners {slow fast}}} {
   global kit_dir sram_masters flavours
   if {[file extension $input] eq ".odb"} {
     read_db $input
@@ -20,9 +21,10 @@ proc open_stage {input} {
     }
   }
 
-  # Read the slow and fast views of every flavour, and the macros' typical view in both
-  define_corners slow fast
-  foreach {corner process} {slow SS fast FF} {
+  # Read each corner's views of every flavour, and the macros' typical view in each
+  define_corners {*}$corners
+  foreach corner $corners {
+    set process [dict get {slow SS fast FF} $corner]
     foreach flavour $flavours {
       foreach group {AO OA SIMPLE} {
         read_liberty -corner $corner $kit_dir/lib/NLDM/asap7sc7p5t_${group}_${flavour}VT_${process}_nldm_211120.lib.gz

@@ -170,6 +170,7 @@ module bichir_dfe_tb;
     longint setup_cycle;
     longint end_cycle;
     realtime setup_ns;
+    realtime end_ns;
   endclass
 
   localparam int PHASE_IDLE = 0;
@@ -227,6 +228,7 @@ module bichir_dfe_tb;
     request.status = status;
     request.end_presetn_age = presetn_age;
     request.end_cycle = cycle;
+    request.end_ns = $realtime;
     last_setup_cycle = request.setup_cycle;
     last_end_cycle = request.end_cycle;
 
@@ -504,6 +506,18 @@ module bichir_dfe_tb;
   int tap_watch_blocks = 0;
   int tap_watch_changes = 0;
 
+  // gaps between two blocks of one context, up to the largest lag and one beyond
+  localparam int LAG_GAPS = FIR_LAG + 2;
+  bit same_context_gap_seen[LAG_GAPS];
+
+  // carrier rotation run
+  bit rotation_watch = 0;
+  int rotation_levels[CONTEXTS][$];
+  int rotation_last_phase[CONTEXTS][2];
+  longint rotation_phase[CONTEXTS][2];
+  int rotation_symbols[CONTEXTS];
+  int rotation_wrong = 0;
+
   function automatic void clear_context(int context_id);
     sent_blocks[context_id].delete();
     building_open[context_id] = 0;
@@ -705,6 +719,10 @@ module bichir_dfe_tb;
       if (context_id == last_block_context[lane]) back_to_back_same++;
       else back_to_back_other++;
     end
+    if (context_id == last_block_context[lane] && start_cycle - last_block_end[lane] - 1 < LAG_GAPS)
+      same_context_gap_seen[start_cycle - last_block_end[lane] - 1] = 1;
+
+    if (rotation_watch) rotation_follow(context_id, words, chosen_state);
 
     if (trace)
       note($sformatf("block of context %0d: first sample popped at %0d, complete at %0d, beat 0 at %0d, %0d after the previous block%s",
@@ -1187,6 +1205,16 @@ module bichir_dfe_tb;
     background_running = 0;
   endtask
 
+  // interleaved rounds until stopped
+  bit traffic_stop = 0;
+
+  task automatic background_traffic();
+    while (!traffic_stop) begin
+      push_interleaved_round(0);
+      while (queued_samples() > 128 && !traffic_stop) @(posedge clk);
+    end
+  endtask
+
   // every error monitor read in traffic must match some block of its context
   task automatic check_errmon_reads();
     /*verilator unroll_disable*/
@@ -1391,6 +1419,20 @@ module bichir_dfe_tb;
     end
     drain(1000);
 
+    // After a pause the context stays in its bank, so each pair keeps the
+    // gap that was sent and exercises the lags at every block spacing.
+    note($sformatf("one context again after each gap from 0 to %0d cycles", LAG_GAPS - 1));
+    push_block(0, 1);
+    push_idle(0, 60);
+    /*verilator unroll_disable*/
+    for (int gap = 0; gap < LAG_GAPS; gap++) begin
+      push_block(0, 1);
+      push_idle(0, gap);
+      push_block(0, 1);
+      push_idle(0, 60);
+    end
+    drain(1000);
+
     note("random orders with gaps");
     /*verilator unroll_disable*/
     for (int count = 0; count < 24; count++) begin
@@ -1405,6 +1447,9 @@ module bichir_dfe_tb;
                    blocks_out.sum(), back_to_back_same, back_to_back_other));
     if (back_to_back_same == 0) fail("no block continued its context straight after the previous block");
     if (back_to_back_other == 0) fail("no block ran straight after a block of another context");
+    for (int gap = 0; gap < LAG_GAPS; gap++) begin
+      if (!same_context_gap_seen[gap]) fail($sformatf("no block followed the previous block of its context after a gap of exactly %0d cycles", gap));
+    end
   endtask
 
   // a sample component at full scale or near it, else random
@@ -1502,6 +1547,7 @@ module bichir_dfe_tb;
   task automatic run_presets();
     logic [31:0] data;
     int status;
+    int restarts_before;
     configure('1, 1'b0, 2, 3, 24);
     /*verilator unroll_disable*/
     for (int context_id = 0; context_id < CONTEXTS; context_id++) push_block(0, context_id);
@@ -1601,6 +1647,32 @@ module bichir_dfe_tb;
     /*verilator unroll_disable*/
     for (int count = 0; count < 8; count++) push_block(0, count % 4);
     drain(1000);
+
+    // Context 1 restarts from its enable, with its old state in the store.
+    // Its open block is the guess at the start of context 2's block, so the
+    // restart is loaded into the third bank. Context 3 then misses into the
+    // bank of context 0, and the guess of context 0 at context 3's start can
+    // only take the bank of the unstarted restart, which must be requested
+    // again and taken by the block of context 1 that follows.
+    note("a restart loaded early whose bank is then taken for another context");
+    restarts_before = restarts_seen[1];
+    set_enable(enable_view & ~4'b0010);
+    set_enable(enable_view | 4'b0010);
+    /*verilator unroll_disable*/
+    for (int symbol = 0; symbol < BLOCK_SYMBOLS; symbol++) begin
+      push_sample(0, symbol == 0, 0, random_sample());
+      push_sample(0, symbol == 0, 2, random_sample());
+    end
+    push_sample(0, 1'b1, 1, random_sample());
+    /*verilator unroll_disable*/
+    for (int symbol = 0; symbol < BLOCK_SYMBOLS; symbol++) begin
+      push_sample(0, symbol == 0, 3, random_sample());
+      push_sample(0, symbol == 0, 0, random_sample());
+    end
+    /*verilator unroll_disable*/
+    for (int symbol = 1; symbol < BLOCK_SYMBOLS; symbol++) push_sample(0, 1'b0, 1, random_sample());
+    drain(1000);
+    if (restarts_seen[1] != restarts_before + 1) fail("context 1: the restart whose bank was taken by another context was not applied");
     check_counters();
     check_monitors('1);
     check_pending("COMMIT at the end");
@@ -1844,6 +1916,117 @@ module bichir_dfe_tb;
     note($sformatf("%0d soft blocks checked, FRAMING %0d, OVERFLOW %p", blocks_out.sum(), expected_framing[0], expected_overflow));
   endtask
 
+  // Chains of accesses in which each setup phase falls in the pclk cycle
+  // after the last access cycle of the access before, as APB3 allows.
+  apb_request chain[$];
+  logic [31:0] chain_expected[$];
+  int chain_status[$];
+
+  function automatic void chain_add(bit write, logic [11:0] address, logic [31:0] value, int status = APB_OKAY);
+    chain.push_back(apb_make(write, address, write ? value : 32'h0));
+    chain_expected.push_back(value);
+    chain_status.push_back(status);
+  endfunction
+
+  // queue the whole chain at once, then judge each answer
+  task automatic chain_run(string what);
+    step_label = what;
+    @(negedge pclk);
+    foreach (chain[i]) apb_requests.push_back(chain[i]);
+    foreach (chain[i]) while (!chain[i].done) @(negedge pclk);
+    foreach (chain[i]) begin
+      string access;
+      access = $sformatf("%s, access %0d of the chain", apb_what(chain[i]), i);
+      if (i > 0 && chain[i].setup_ns - chain[i - 1].end_ns > 1.5 * PCLK_PERIOD_NS)
+        fail($sformatf("bench: %s set up %0.1f ns after the access before ended, not in the next pclk cycle",
+                       access, chain[i].setup_ns - chain[i - 1].end_ns));
+      if (chain[i].status != chain_status[i])
+        fail($sformatf("%s: status %0d, expected %0d", access, chain[i].status, chain_status[i]));
+      else if (!chain[i].write && chain[i].status == APB_OKAY && chain[i].rdata !== chain_expected[i])
+        fail($sformatf("%s: read 0x%08h, expected 0x%08h", access, chain[i].rdata, chain_expected[i]));
+    end
+    note($sformatf("%0d accesses back to back", chain.size()));
+    chain.delete();
+    chain_expected.delete();
+    chain_status.delete();
+    step_label = "";
+  endtask
+
+  task automatic run_back_to_back();
+    logic [63:0] word_0_1;
+    logic [63:0] word_1_2;
+    logic [11:0] preset_0_1;
+    logic [11:0] preset_1_2;
+
+    note("presets and STEP, one access at a time");
+    word_0_1 = random_tap_pair(1, 1'b0);
+    word_1_2 = random_tap_pair(2, 1'b0);
+    load_preset(0, 1, word_0_1);
+    load_preset(1, 2, word_1_2);
+    write_step(2, 3, 24);
+    preset_0_1 = ADDR_PRESET + 12'(8 * 1);
+    preset_1_2 = ADDR_PRESET + 12'(64 * 1 + 8 * 2);
+
+    note("reads of every kind of core-side register");
+    chain_add(1'b0, ADDR_STEP, step_value(2, 3, 24));
+    chain_add(1'b0, ADDR_ENABLE, 32'h0);
+    chain_add(1'b0, ADDR_COMMIT, 32'h0);
+    chain_add(1'b0, ADDR_ERRMON + 12'h4, 32'h0);
+    chain_add(1'b0, ADDR_OVERFLOW + 12'hC, 32'h0);
+    chain_add(1'b0, ADDR_TAG_DROP, 32'h0);
+    chain_add(1'b0, ADDR_FRAMING, 32'h0);
+    chain_add(1'b0, preset_0_1, word_0_1[31:0]);
+    chain_add(1'b0, preset_0_1 + 12'h4, word_0_1[63:32]);
+    chain_add(1'b0, ADDR_INFO, INFO_VALUE);
+    chain_add(1'b0, ADDR_STEP, step_value(2, 3, 24));
+    chain_run("reads back to back");
+
+    // Context 0 is enabled and has no traffic, so its restart stays pending
+    // and its preset writes are refused below.
+    note("writes of STEP, ENABLE and COMMIT, each read back at once");
+    chain_add(1'b1, ADDR_STEP, step_value(5, 1, 200));
+    chain_add(1'b0, ADDR_STEP, step_value(5, 1, 200));
+    chain_add(1'b1, ADDR_ENABLE, 32'h3);
+    chain_add(1'b0, ADDR_COMMIT, 32'h3);
+    chain_add(1'b1, ADDR_COMMIT, 32'h4);
+    chain_add(1'b0, ADDR_COMMIT, 32'h3);
+    chain_add(1'b1, ADDR_ENABLE, 32'h1);
+    chain_add(1'b0, ADDR_ENABLE, 32'h1);
+    chain_add(1'b0, ADDR_COMMIT, 32'h1);
+    chain_run("writes back to back");
+    fir_step = 5;
+    feedback_step = 1;
+    phase_step = 200;
+    clear_context(0);
+    restart_mode[0] = RESTART_NEEDED;
+    restart_presets[0] = presets[0];
+    enable_view = 4'b0001;
+
+    note("store accesses among refused and local ones");
+    word_1_2 = {$urandom, $urandom};
+    chain_add(1'b1, ADDR_STAGE_LO, word_1_2[31:0]);
+    chain_add(1'b1, ADDR_STAGE_HI, word_1_2[63:32]);
+    chain_add(1'b1, ADDR_PRESET_WRITE, preset_command(1, 2));
+    chain_add(1'b0, preset_1_2 + 12'h4, word_1_2[63:32]);
+    chain_add(1'b0, preset_1_2, word_1_2[31:0]);
+    chain_add(1'b1, ADDR_PRESET_WRITE, preset_command(0, 1), APB_ERROR);
+    chain_add(1'b0, preset_0_1, word_0_1[31:0]);
+    chain_add(1'b0, 12'h020, 32'h0, APB_ERROR);
+    chain_add(1'b0, ADDR_ENABLE, 32'h1);
+    chain_add(1'b1, ADDR_ERRMON, 32'hFFFF_FFFF, APB_ERROR);
+    chain_add(1'b0, ADDR_STEP, step_value(5, 1, 200));
+    chain_add(1'b0, ADDR_STAGE_HI, word_1_2[63:32]);
+    chain_run("store accesses back to back");
+    presets[1][2] = word_1_2;
+
+    note("settings and presets, one access at a time");
+    check_settings();
+    check_pending("COMMIT after the chains");
+    expect_preset(0, 1);
+    expect_preset(1, 2);
+    check_counters();
+  endtask
+
   task automatic run_txbus();
     note("random transmit traffic through resets of each domain and both");
     wait_cycles(500);
@@ -2063,6 +2246,7 @@ module bichir_dfe_tb;
     logic [31:0] data;
     logic [63:0] value;
     int status;
+    int landed;
     apb_request request;
     configure('1, 1'b0, 2, 3, 24);
     apb_write(ADDR_STAGE_LO, 32'h0BAD_F00D);
@@ -2116,9 +2300,16 @@ module bichir_dfe_tb;
     step_label = "";
     check_settings();
 
-    note("APB resets cutting preset writes during traffic");
+    // Round-robin traffic loads a bank and writes one back in every block,
+    // so the cut writes also find the store busy and wait for a free slot.
+    note("APB resets cutting preset writes during traffic, one clk cycle apart");
+    landed = 0;
+    traffic_stop = 0;
+    fork
+      background_traffic();
+    join_none
     /*verilator unroll_disable*/
-    for (int offset = 0; offset < 12; offset++) begin
+    for (int offset = 0; offset < 36; offset++) begin
       logic [63:0] old_value;
       logic [63:0] new_value;
       logic [31:0] ignored;
@@ -2133,7 +2324,7 @@ module bichir_dfe_tb;
         apb_access(1'b1, ADDR_PRESET_WRITE, preset_command(2, word), ignored, write_status);
         begin
           @(apb_setup_event);
-          repeat (3 * offset) @(posedge clk);
+          repeat (offset) @(posedge clk);
           #0.2;
           apb_reset(20.0);
         end
@@ -2142,11 +2333,15 @@ module bichir_dfe_tb;
       read_preset(2, word, value, status);
       if (status != APB_OKAY) fail($sformatf("preset read after APB reset: status %0d", status));
       else if (value !== old_value && value !== new_value)
-        fail($sformatf("preset write cut by APB reset at offset %0d: word reads 0x%016h, neither old 0x%016h nor new 0x%016h", 3 * offset, value, old_value, new_value));
+        fail($sformatf("preset write cut by APB reset at offset %0d: word reads 0x%016h, neither old 0x%016h nor new 0x%016h", offset, value, old_value, new_value));
       else if (write_status == APB_OKAY && value !== new_value)
-        fail($sformatf("preset write completed before the APB reset at offset %0d but reads 0x%016h, expected 0x%016h", 3 * offset, value, new_value));
+        fail($sformatf("preset write completed before the APB reset at offset %0d but reads 0x%016h, expected 0x%016h", offset, value, new_value));
+      if (value === new_value) landed++;
       presets[2][word] = value;
     end
+    traffic_stop = 1;
+    note($sformatf("%0d of 36 cut preset writes landed", landed));
+    if (landed == 0 || landed == 36) fail("the APB resets did not fall on both sides of the store write");
     drain(2000);
     check_settings();
     check_counters();
@@ -2286,6 +2481,139 @@ module bichir_dfe_tb;
     note($sformatf("%0d reset trials", trials));
   endtask
 
+  // Carrier offsets in degrees per symbol for x and y of each context. The
+  // phase loop moves at most PH_STEP 255 a symbol (1.4 degrees) and falls
+  // behind well before that, so no offset exceeds 1 degree. 16 blocks at
+  // 0.8 degrees or more turn every phase at least once.
+  localparam real ROTATION_DEGREES[CONTEXTS][2] = '{'{1.0, -1.0}, '{-0.9, 0.9}, '{0.8, -0.95}, '{0.85, 0.8}};
+  localparam int ROTATION_ROUNDS = 16;
+
+  // A level is 7 sample units, so that a turned corner point stays inside
+  // the 6-bit range, and the main taps are 8/7 so that it leaves the FIR at 1024.
+  localparam real ROTATION_SCALE = 7.0;
+  localparam int ROTATION_GAIN = 18725;
+  localparam real PI = 3.14159265358979323846;
+
+  // one 16QAM symbol a polarization, turned by the context's offset, in both samples
+  function automatic logic [47:0] rotation_sample(int context_id, int symbol);
+    logic [47:0] word;
+    int levels;
+    levels = 0;
+    for (int pol = 0; pol < 2; pol++) begin
+      int level_re;
+      int level_im;
+      real angle;
+      logic [5:0] sample_re;
+      logic [5:0] sample_im;
+      level_re = 2 * $urandom_range(0, 3) - 3;
+      level_im = 2 * $urandom_range(0, 3) - 3;
+      angle = ROTATION_DEGREES[context_id][pol] * real'(symbol) * PI / 180.0;
+      sample_re = 6'(int'(ROTATION_SCALE * (level_re * $cos(angle) - level_im * $sin(angle))));
+      sample_im = 6'(int'(ROTATION_SCALE * (level_re * $sin(angle) + level_im * $cos(angle))));
+      word[24*pol +: 24] = {sample_im, sample_re, sample_im, sample_re};
+      levels |= ((level_re + 3) << (8 * pol)) | ((level_im + 3) << (8 * pol + 4));
+    end
+    rotation_levels[context_id].push_back(levels);
+    return word;
+  endfunction
+
+  // compare the decisions with the symbols sent and unwrap the model's phase
+  function automatic void rotation_follow(int context_id, logic [63:0] words[BLOCK_SYMBOLS], context_state state);
+    for (int symbol = 0; symbol < BLOCK_SYMBOLS; symbol++) begin
+      int levels;
+      if (rotation_levels[context_id].size() == 0) begin
+        fail($sformatf("rotation: context %0d sent a soft beat for a symbol that was never sent", context_id));
+        return;
+      end
+      levels = rotation_levels[context_id].pop_front();
+      for (int part = 0; part < 4; part++) begin
+        if (slice_level(signed16(words[symbol][16*part +: 16])) != ((levels >> (4 * part)) & 15) - 3) rotation_wrong++;
+      end
+    end
+    rotation_symbols[context_id] += BLOCK_SYMBOLS;
+    for (int pol = 0; pol < 2; pol++) begin
+      rotation_phase[context_id][pol] += ((state.phase[pol] - rotation_last_phase[context_id][pol] + 32768) & 16'hFFFF) - 32768;
+      rotation_last_phase[context_id][pol] = state.phase[pol];
+    end
+  endfunction
+
+  // Each context sees its own carrier offset on each polarization, in both
+  // directions, and the phase loop alone (PH_STEP 255) must follow it
+  // through more than a full turn, so that every angle of the table is used.
+  task automatic run_rotation();
+    int missing;
+    int decisions;
+    note("presets with unit main taps, PH_STEP 255 and no tap adaptation");
+    /*verilator unroll_disable*/
+    for (int context_id = 0; context_id < CONTEXTS; context_id++) begin
+      /*verilator unroll_disable*/
+      for (int word = 0; word < 8; word++) begin
+        logic [63:0] value;
+        value = '0;
+        if (word == 0) value[15:0] = 16'(ROTATION_GAIN);
+        if (word == 4) value[47:32] = 16'(ROTATION_GAIN);
+        load_preset(context_id, word, value);
+      end
+      rotation_levels[context_id].delete();
+      rotation_symbols[context_id] = 0;
+      for (int pol = 0; pol < 2; pol++) begin
+        rotation_last_phase[context_id][pol] = 0;
+        rotation_phase[context_id][pol] = 0;
+      end
+    end
+    write_step(0, 0, 255);
+    set_enable('1);
+    for (int pol = 0; pol < 2; pol++) begin
+      for (int angle = 0; angle < 256; angle++) angle_used[pol][angle] = 0;
+    end
+    rotation_wrong = 0;
+    rotation_watch = 1;
+
+    note($sformatf("streaming %0d interleaved rounds of rotating symbols", ROTATION_ROUNDS));
+    /*verilator unroll_disable*/
+    for (int round = 0; round < ROTATION_ROUNDS; round++) begin
+      /*verilator unroll_disable*/
+      for (int symbol = 0; symbol < BLOCK_SYMBOLS; symbol++) begin
+        /*verilator unroll_disable*/
+        for (int context_id = 0; context_id < CONTEXTS; context_id++)
+          push_sample(0, symbol == 0, context_id, rotation_sample(context_id, BLOCK_SYMBOLS * round + symbol));
+      end
+      while (queued_samples() > 256) @(posedge clk);
+    end
+    drain(1000);
+    rotation_watch = 0;
+
+    // Each phase must turn with its carrier. The bound of 36 degrees leaves
+    // room for the loop's lag and is well inside a slip of 90 degrees.
+    /*verilator unroll_disable*/
+    for (int context_id = 0; context_id < CONTEXTS; context_id++) begin
+      for (int pol = 0; pol < 2; pol++) begin
+        real turns;
+        real expected;
+        turns = real'(rotation_phase[context_id][pol]) / 65536.0;
+        expected = ROTATION_DEGREES[context_id][pol] * real'(rotation_symbols[context_id]) / 360.0;
+        note($sformatf("context %0d %s: phase turned %0.3f times over %0d symbols, the carrier %0.3f times",
+                       context_id, pol == 0 ? "x" : "y", turns, rotation_symbols[context_id], expected));
+        if ((expected > 0.0 ? turns : -turns) < 1.0 || turns - expected > 0.1 || expected - turns > 0.1)
+          fail($sformatf("rotation: context %0d %s phase turned %0.3f times, the carrier %0.3f times",
+                         context_id, pol == 0 ? "x" : "y", turns, expected));
+      end
+    end
+
+    decisions = 4 * rotation_symbols.sum();
+    note($sformatf("%0d of %0d soft components sliced to another level than the one sent", rotation_wrong, decisions));
+    if (decisions == 0 || rotation_wrong * 100 > decisions) fail("rotation: more than 1% of the decisions differ from the symbols sent");
+    missing = 0;
+    for (int pol = 0; pol < 2; pol++) begin
+      for (int angle = 0; angle < 256; angle++) if (!angle_used[pol][angle]) missing++;
+    end
+    if (missing > 0) fail($sformatf("rotation: %0d of the 512 angles of the two polarizations were never used", missing));
+    check_counters();
+    check_monitors('1);
+    check_pending("COMMIT after the rotation");
+    note($sformatf("%0d soft blocks checked", blocks_out.sum()));
+  endtask
+
   // vectors of the Python model
   logic [63:0] case_presets[32];
   logic [31:0] case_step[1];
@@ -2370,11 +2698,13 @@ module bichir_dfe_tb;
       "orders": run_orders();
       "presets": run_presets();
       "errors": run_errors();
+      "back_to_back": run_back_to_back();
       "txbus": run_txbus();
       "reset_core": run_reset_core();
       "reset_apb": run_reset_apb();
       "reset_sweep": run_reset_sweep();
       "model": run_model();
+      "rotation": run_rotation();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(10);

@@ -26,6 +26,9 @@ package dfe_reference_pkg;
   int clamp_high[3];
   int clamp_low[3];
 
+  // derotation angles the model has used, per polarization
+  bit angle_used[2][256];
+
   function automatic void count_clamp(int kind, longint value, longint high, longint low);
     if (value > high) clamp_high[kind]++;
     if (value < low) clamp_low[kind]++;
@@ -235,6 +238,7 @@ package dfe_reference_pkg;
 
         // derotate
         angle = (phase[pol] >> 8) & 255;
+        angle_used[pol][angle] = 1;
         rotation_sin[pol] = sine(angle);
         rotation_cos[pol] = sine((angle + 64) & 255);
         rotated_re = longint'(fir_re) * rotation_cos[pol] + longint'(fir_im) * rotation_sin[pol];

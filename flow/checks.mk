@@ -1,0 +1,20 @@
+# BICHIR-DFE layout targets
+
+LAYOUT_STAGE ?= 6_final
+LAYOUT_CORNERS = slow fast typical
+LAYOUT_OPENROAD = openroad -threads 4 -no_init -exit
+
+.PHONY: check-layout
+
+# SLVT share, utilization, the grid against the power grid stage's and the
+# core clock skew at each corner, on the final database by default. Every
+# session runs even after a failure, so that one run shows all the figures.
+check-layout: $(FLOW_BUILD)/$(LAYOUT_STAGE).odb $(FLOW_BUILD)/3_pdn.odb scripts/check_layout.tcl scripts/check_skew.tcl
+	@mkdir -p $(LOGS)
+	@failed=0; \
+	LAYOUT_STAGE=$(LAYOUT_STAGE) $(LAYOUT_OPENROAD) scripts/check_layout.tcl 2>&1 | tee $(LOGS)/check_layout_$(LAYOUT_STAGE).log || failed=1; \
+	for corner in $(LAYOUT_CORNERS); do \
+	  LAYOUT_STAGE=$(LAYOUT_STAGE) LAYOUT_CORNER=$$corner $(LAYOUT_OPENROAD) scripts/check_skew.tcl 2>&1 | tee $(LOGS)/check_skew_$(LAYOUT_STAGE)_$$corner.log || failed=1; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "check-layout: failed on $(LAYOUT_STAGE)"; exit 1; fi; \
+	echo "check-layout: all checks passed on $(LAYOUT_STAGE)"

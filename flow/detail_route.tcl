@@ -1,0 +1,32 @@
+# BICHIR-DFE detailed routing and fill
+
+source flow/setup.tcl
+open_stage $build_dir/6_2_grt.odb
+set ::clock_tree_built 1
+read_constraints
+source flow/test_controls.tcl
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+# Fill the empty sites ahead of routing, decap first, so that the router
+# sees their metal
+filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+check_placement -verbose
+connect_supplies
+
+# Route M2 to M7 from the global routes in the database
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route \
+  -bottom_routing_layer M2 \
+  -top_routing_layer M7 \
+  -output_drc $report_dir/route_drc.rpt \
+  -output_maze $report_dir/route_maze.log \
+  -drc_report_iter_step 5 \
+  -verbose 1
+
+# Stop on an unrouted net
+if {![design_is_routed]} {
+  error "detail_route: the design has unrouted nets"
+}
+report_cell_mix route
+write_db $build_dir/6_final.odb

@@ -1,0 +1,43 @@
+# BICHIR-DFE GDS and hand-off views from the routed database
+
+KIT = $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE ?= python3
+VIEWS ?= build/views
+VIEW_CORNERS = slow fast
+FINAL_ODB = $(FLOW_BUILD)/6_final.odb
+
+.PHONY: gds views
+
+gds: $(FLOW_BUILD)/6_final.gds
+views: $(VIEWS)/bichir_dfe.lef $(VIEW_CORNERS:%=$(VIEWS)/bichir_dfe_%.lib)
+
+# Layouts of the three threshold flavours and the kit's SRAM-threshold cells.
+# The kit has no layout of the memory macros, so they stay empty cells.
+GDS_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef \
+	$(foreach flavour,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	$(SRAM_MASTERS:%=$(KIT)/lef/%.lef)
+GDS_LAYOUTS = $(foreach flavour,L R SL SRAM,$(KIT)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+# Stream the DEF of the final database with the cells' layouts merged
+$(STAMPS)/gds.md5: $(FINAL_ODB) flow/final_def.tcl flow/gds.py flow/setup.tcl FORCE
+	$(call update_stamp,$(FINAL_ODB) flow/final_def.tcl flow/gds.py flow/setup.tcl)
+
+$(FLOW_BUILD)/6_final.gds: $(STAMPS)/gds.md5
+	@mkdir -p $(LOGS)
+	$(OPENROAD) flow/final_def.tcl 2>&1 | tee $(LOGS)/6_final_def.log
+	$(PYTHON_EXE) flow/gds.py --tech $(KIT)/KLayout/asap7.lyt --top bichir_dfe \
+	  --def $(FLOW_BUILD)/6_final.def --lef $(GDS_LEFS) --gds $(GDS_LAYOUTS) \
+	  --empty $(SRAM_MASTERS) --out $@ 2>&1 | tee $(LOGS)/6_gds.log
+
+# Abstract, netlists and constraints in one session, then the timing model
+# and parasitics in a session for each corner
+$(STAMPS)/views.md5: $(FINAL_ODB) flow/views.tcl flow/timing_view.tcl flow/setup.tcl constraints/func.sdc FORCE
+	$(call update_stamp,$(FINAL_ODB) flow/views.tcl flow/timing_view.tcl flow/setup.tcl constraints/func.sdc)
+
+$(VIEWS)/bichir_dfe.lef: $(STAMPS)/views.md5
+	@mkdir -p $(LOGS) $(VIEWS)
+	VIEWS=$(VIEWS) $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views.log
+
+$(VIEWS)/bichir_dfe_%.lib: $(STAMPS)/views.md5
+	@mkdir -p $(LOGS) $(VIEWS)
+	VIEWS=$(VIEWS) VIEW_CORNER=$* $(OPENROAD) flow/timing_view.tcl 2>&1 | tee $(LOGS)/views_$*.log
