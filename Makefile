@@ -39,7 +39,7 @@ endef
 
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan pdn scan global-place place cts grt route ci ci-flow ci-signoff clean-flow FORCE
+.PHONY: synth floorplan pdn scan global-place place cts grt route ci ci-flow ci-signoff signoff clean-flow FORCE
 
 # Power grid stage: 2_floorplan.odb to 3_pdn.odb
 include flow/power.mk
@@ -130,6 +130,28 @@ ci-flow: $(FLOW_BUILD)/5_1_global_place.odb
 	@if grep -E "(WARNING|ERROR) STA-[0-9]+\] .*'.*' .*not found" $(LOGS)/4_scan.log $(LOGS)/5_1_global_place.log; then \
 	  echo "ci-flow: a constraint matches nothing"; exit 1; fi
 	@echo "ci-flow: passed"
+
+# Whole sign-off from the committed files: the flow to GDS, the hand-off
+# views, the project's own checks and the sign-off command. Every own check
+# runs even after another fails. A failing own check stops make only if
+# signoff/pending has no own:NAME row for it.
+OWN_CHECKS = check-layout scan-sim xcheck power-compare ir-maps
+
+signoff: gds views sram-liberty
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	status=0; \
+	$(SIGNOFF) || status=$$?; \
+	for check in $$failed; do \
+	  if grep -q "^own:$$check " signoff/pending; then \
+	    echo "signoff: own check $$check failed, listed in signoff/pending"; \
+	  else \
+	    echo "signoff: own check $$check failed"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)

@@ -74,16 +74,14 @@ set_input_delay {*}$apb -min 0 $apb_inputs
 set_output_delay {*}$apb -max 2000 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 
-# Scan ports. Chains 0 and 1 start on pclk registers, chain 0 ends on them,
-# and chain 1 crosses to clk behind its lockup latch.
-set_input_delay {*}$apb -max 500 [get_ports {scan_in[0] scan_in[1]}]
-set_input_delay {*}$apb -min 0 [get_ports {scan_in[0] scan_in[1]}]
-set_output_delay {*}$apb -max 500 [get_ports {scan_out[0]}]
-set_output_delay {*}$apb -min 0 [get_ports {scan_out[0]}]
+# Scan ports. Chain 0 starts on the 203 pclk registers and crosses to clk
+# behind its lockup latch, so only scan_in[0] belongs to pclk.
+set_input_delay {*}$apb -max 500 [get_ports {scan_in[0]}]
+set_input_delay {*}$apb -min 0 [get_ports {scan_in[0]}]
 set core_scan_inputs [get_ports {scan_en test_mode}]
 set core_scan_outputs {}
-for {set chain 1} {$chain < 16} {incr chain} {
-  if {$chain > 1} {
+for {set chain 0} {$chain < 16} {incr chain} {
+  if {$chain > 0} {
     lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]
   }
   lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]

@@ -25,9 +25,11 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Repair on the routed parasitics, then legalise and reroute what moved
+# Repair slew and hold on the routed parasitics, then legalise and reroute
+# what moved. Setup was repaired after the clock tree. Here a setup pass over
+# 3,157 endpoints ran 27 minutes without completing its first pass, so setup
+# is left to an ECO on the routed database.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 15 -setup_margin 0
 global_route -start_incremental
 detailed_placement

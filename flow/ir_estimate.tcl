@@ -8,18 +8,9 @@ file mkdir $out_dir
 read_db $build_dir/$stage.odb
 set block [ord::get_db_block]
 
-# Use sign-off's resistances: the platform's, with M8 and M9 like M7
-# No Liberty is read, so that each instance draws exactly the power given here.
-set ohms {
-  M1 1.268 M2 0.832 M3 0.654 M4 0.487 M5 0.463 M6 0.380 M7 0.401 M8 0.401 M9 0.401
-  V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3
-}
-proc ideal_layers {layers} {
-  set tech [ord::get_db_tech]
-  dict for {layer value} $::ohms {
-    [$tech findLayer $layer] setResistance [expr {$layer in $layers ? 1e-6 : $value}]
-  }
-}
+# Use sign-off's resistances (ir_grid.tcl). No Liberty is read, so that each
+# instance draws exactly the power given here.
+source flow/ir_grid.tcl
 
 # Power-virus estimate at 1.25 times, 55 mW of cells unless a later estimate is given
 set scale 1.25

@@ -2,10 +2,11 @@
 
 SRAM_MASTERS = fakeregfile_128x64 fakeram7_128x64 fakeregfile_64x64
 PDN_BUILD = build/pdn
+BUMP_COPY ?= signoff/bump_sources.toml
 IR_STAGE ?= 5_place
 CHECK_STAGE ?= 5_1_global_place
 
-.PHONY: pdn bump-sources ir-estimate sram-liberty check-floorplan
+.PHONY: pdn bump-sources update-bump-sources check-bump-sources ir-estimate sram-liberty check-floorplan
 
 pdn: $(FLOW_BUILD)/3_pdn.odb
 bump-sources: $(PDN_BUILD)/bumps/sources.toml
@@ -24,9 +25,20 @@ $(PDN_BUILD)/bumps/sources.toml: $(FLOW_BUILD)/3_pdn.odb scripts/bump_sources.tc
 	@mkdir -p $(LOGS)
 	BUMP_ODB=$< BUMP_OUT=$(@D) $(OPENROAD) scripts/bump_sources.tcl 2>&1 | tee $(LOGS)/bump_sources.log
 
+# Copy the feed points into the sign-off configuration
+update-bump-sources: $(PDN_BUILD)/bumps/sources.toml
+	{ echo "# Written by scripts/bump_sources.tcl from $(FLOW_BUILD)/3_pdn.odb (make bump-sources); refresh with make update-bump-sources"; cat $<; } > $(BUMP_COPY)
+	@echo "bump sources: $(BUMP_COPY) updated"
+
+# Fail when the committed copy is not the grid's own
+check-bump-sources: $(PDN_BUILD)/bumps/sources.toml
+	@echo "bump sources: comparing $(BUMP_COPY) with $<"
+	@if tail -n +2 $(BUMP_COPY) | cmp -s - $<; then echo "bump sources: $(BUMP_COPY) matches"; \
+	else echo "bump sources: $(BUMP_COPY) differs from $<, run make update-bump-sources"; exit 1; fi
+
 # Static drop at 1.25 times the estimated virus power, from the placed
 # database or, with IR_STAGE=3_pdn, from the floorplan
-ir-estimate: $(FLOW_BUILD)/$(IR_STAGE).odb flow/ir_power.tcl flow/ir_estimate.tcl scripts/bump_sources.tcl
+ir-estimate: $(FLOW_BUILD)/$(IR_STAGE).odb flow/ir_power.tcl flow/ir_estimate.tcl flow/ir_grid.tcl scripts/bump_sources.tcl
 	@mkdir -p $(LOGS)
 	IR_STAGE=$(IR_STAGE) $(OPENROAD) flow/ir_power.tcl 2>&1 | tee $(LOGS)/ir_power_$(IR_STAGE).log
 	IR_STAGE=$(IR_STAGE) $(OPENROAD) flow/ir_estimate.tcl 2>&1 | tee $(LOGS)/ir_estimate_$(IR_STAGE).log
@@ -40,3 +52,71 @@ build/lib/%.lib: scripts/sram_liberty.tcl
 check-floorplan: $(FLOW_BUILD)/$(CHECK_STAGE).odb scripts/check_floorplan.tcl
 	@mkdir -p $(LOGS)
 	CHECK_STAGE=$(CHECK_STAGE) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+
+# Bench runs on a stage's netlist, their cell power and their IR maps
+POWER_BUILD = build/power
+POWER_STAGE ?= 6_final
+POWER_SIM = $(POWER_BUILD)/$(POWER_STAGE)
+POWER_DIR ?= $(POWER_SIM)
+POWER_ACTIVITY ?= $(POWER_SIM)/activity
+POWER_RUNS = virus workload
+POWER_STAMPS = $(POWER_BUILD)/stamps
+POWER_TAG = $(subst /,_,$(POWER_DIR))
+SRAM_MODELS = $(SRAM_MASTERS:%=rtl/models/%.v) rtl/models/ICGx1_ASAP7_75t_L.v
+BENCH_FILES = tb/dfe_reference_pkg.sv tb/bichir_dfe_tb.sv
+CELL_MODELS = build/sim/cells.v
+
+.PHONY: power-activity power-runs power-compare ir-maps
+
+power-activity: $(POWER_RUNS:%=$(POWER_ACTIVITY)/%.saif)
+power-runs: $(POWER_RUNS:%=$(POWER_DIR)/%/power.txt)
+
+$(POWER_STAMPS):
+	mkdir -p $@
+
+# Keep the stamps of the pattern rules, which make would take for intermediates
+.PRECIOUS: $(POWER_RUNS:%=$(POWER_STAMPS)/$(POWER_TAG)_%.md5)
+
+# Netlist of the stage
+$(POWER_STAMPS)/$(POWER_STAGE)_netlist.md5: $(FLOW_BUILD)/$(POWER_STAGE).odb flow/power_netlist.tcl FORCE | $(POWER_STAMPS)
+	$(call update_stamp,$(FLOW_BUILD)/$(POWER_STAGE).odb flow/power_netlist.tcl)
+
+$(POWER_SIM)/netlist.v: $(POWER_STAMPS)/$(POWER_STAGE)_netlist.md5
+	POWER_STAGE=$(POWER_STAGE) POWER_DIR=$(POWER_SIM) $(OPENROAD) flow/power_netlist.tcl
+
+# Bench on the netlist, with the cell models that sim.mk makes for the scan
+# simulation and the dump module bound in. The C++ of a traced netlist is large, so it compiles
+# without optimisation for the few runs.
+$(POWER_SIM)/bench/bench: $(POWER_SIM)/netlist.v $(CELL_MODELS) $(SRAM_MODELS) $(BENCH_FILES) scripts/power_window.sv
+	rm -rf $(POWER_SIM)/bench
+	verilator --cc --main --exe --timing --trace-saif --trace-underscore --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module bichir_dfe_tb --Mdir $(POWER_SIM)/bench -o bench --output-groups 16 --output-split-cfuncs 1000 \
+	  $(CELL_MODELS) $(SRAM_MODELS) $(POWER_SIM)/netlist.v $(BENCH_FILES) scripts/power_window.sv \
+	  > $(POWER_SIM)/bench.log 2>&1
+	$(MAKE) -s -C $(POWER_SIM)/bench -f Vbichir_dfe_tb.mk -j $(THREADS) OPT_FAST=-O0 OPT_GLOBAL=-O0 >> $(POWER_SIM)/bench.log 2>&1
+
+$(POWER_ACTIVITY)/%.saif: $(POWER_SIM)/bench/bench scripts/bench_activity.sh
+	scripts/bench_activity.sh $< $* $(POWER_ACTIVITY)
+
+# Cell power of each run, with its simulated activity
+$(POWER_STAMPS)/$(POWER_TAG)_%.md5: $(FLOW_BUILD)/$(POWER_STAGE).odb $(POWER_ACTIVITY)/%.saif flow/power_run.tcl scripts/activity_saif.py FORCE | $(POWER_STAMPS)
+	$(call update_stamp,$(FLOW_BUILD)/$(POWER_STAGE).odb $(POWER_ACTIVITY)/$*.saif flow/power_run.tcl scripts/activity_saif.py)
+
+$(POWER_DIR)/%/power.txt: $(POWER_STAMPS)/$(POWER_TAG)_%.md5 $(SRAM_MASTERS:%=build/lib/%.lib)
+	@mkdir -p $(@D)
+	POWER_STAGE=$(POWER_STAGE) POWER_RUN=$* POWER_DIR=$(POWER_DIR) POWER_ACTIVITY=$(POWER_ACTIVITY) \
+	  $(OPENROAD) flow/power_run.tcl 2>&1 | tee $(@D)/power_run.log
+
+# The virus must draw more cell switching power than the sustained workload
+power-compare: $(POWER_RUNS:%=$(POWER_DIR)/%/power.txt) scripts/power_compare.py
+	python3 scripts/power_compare.py $(POWER_DIR)/virus/power.txt $(POWER_DIR)/workload/power.txt
+
+# Static IR maps of both runs at 1.25 times their power, judged against the
+# specification's limit (IR_LIMIT_MV overrides it)
+$(POWER_DIR)/ir/ir_maps.log: $(POWER_RUNS:%=$(POWER_DIR)/%/power.txt) flow/ir_maps.tcl flow/ir_grid.tcl scripts/bump_sources.tcl
+	@mkdir -p $(@D)
+	POWER_STAGE=$(POWER_STAGE) POWER_DIR=$(POWER_DIR) IR_RUNS="$(POWER_RUNS)" $(OPENROAD) flow/ir_maps.tcl 2>&1 | tee $@.new
+	mv $@.new $@
+
+ir-maps: $(POWER_DIR)/ir/ir_maps.log scripts/ir_map.py signoff/bichir_dfe.limits.toml
+	python3 scripts/ir_map.py $(POWER_DIR)/ir "$(POWER_RUNS)" signoff/bichir_dfe.limits.toml

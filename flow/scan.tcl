@@ -79,8 +79,8 @@ proc west_loop {flops} {
 }
 
 # Split into 16 chains that differ by one flop at most
-# The pclk flops fill the first chain and start the second, which carries on
-# into clk flops. The clk flops are cut into bands from south to north, each
+# The pclk flops lead the first chain, which carries on into clk flops behind
+# a lockup latch. The clk flops are cut into bands from south to north, each
 # band a chain.
 set base [expr {$total / $chain_count}]
 set extra [expr {$total % $chain_count}]
