@@ -115,10 +115,11 @@ $(FLOW_BUILD)/6_final.odb: $(STAMPS)/route.md5
 
 # Continuous integration: the sign-off's function checks, the flow through
 # global placement, the early sign-off on the placed database and the
-# floorplan and scan targets
+# floorplan and scan targets, and the own checks that need no layout
 ci: ci-signoff ci-flow sram-liberty
 	$(SIGNOFF) --early $(FLOW_BUILD)/5_1_global_place.odb
 	$(MAKE) check-floorplan CHECK_STAGE=5_1_global_place
+	scripts/own_checks.sh xcheck bench-misses check-bump-sources
 
 ci-signoff:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants
@@ -132,25 +133,13 @@ ci-flow: $(FLOW_BUILD)/5_1_global_place.odb
 	@echo "ci-flow: passed"
 
 # Whole sign-off from the committed files: the flow to GDS, the hand-off
-# views, the project's own checks and the sign-off command. Every own check
-# runs even after another fails. A failing own check stops make only if
-# signoff/pending has no own:NAME row for it.
-OWN_CHECKS = check-layout scan-sim xcheck power-compare ir-maps
+# views, the project's own checks and the sign-off command
+OWN_CHECKS = bench-misses xcheck check-layout scan-sim power-compare ir-maps
 
 signoff: gds views sram-liberty
-	@failed=""; \
-	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
-	done; \
 	status=0; \
-	$(SIGNOFF) || status=$$?; \
-	for check in $$failed; do \
-	  if grep -q "^own:$$check " signoff/pending; then \
-	    echo "signoff: own check $$check failed, listed in signoff/pending"; \
-	  else \
-	    echo "signoff: own check $$check failed"; status=1; \
-	  fi; \
-	done; \
+	scripts/own_checks.sh $(OWN_CHECKS) || status=1; \
+	$(SIGNOFF) || status=1; \
 	exit $$status
 
 clean-flow:
@@ -158,3 +147,6 @@ clean-flow:
 
 # GDS and hand-off views
 include flow/final.mk
+
+# Bench runs that fail on a known miss
+include flow/bench.mk

@@ -12,8 +12,8 @@ Placement and bumps
 -------------------
 
 The outline is a 3:2 rectangle with the long axis west to east. Sized from the
-synthesized netlist, the die is 208.494 um x 140.670 um, with its centre at
-(104.247, 70.335) from the lower left corner. The outline is fixed at RTL freeze
+synthesized netlist, the die is 227.988 um x 153.630 um, with its centre at
+(113.994, 76.815) from the lower left corner. The outline is fixed at RTL freeze
 and given in the LEF. The slice has no power pads or rings of its own. It takes
 its supply only from the package bump array, which lands on its M9.
 
@@ -28,19 +28,23 @@ puts the slice's VDD straps under VSS bumps, and R180 would swap the pin edges.
 
    * - Bump centre from die centre (um)
      - Net
-   * - (-75, +25), (-25, -25), (+25, +25), (+75, -25)
+   * - (-75, +25), (-25, -25), (+25, +25), (+75, -25),
+       (-75, -75), (-25, +75), (+25, -75), (+75, +75)
      - VDD
-   * - (-75, -25), (-25, +25), (+25, -25), (+75, +25)
+   * - (-75, -25), (-25, +25), (+25, -25), (+75, +25),
+       (-75, +75), (-25, -75), (+25, +75), (+75, -75)
      - VSS
 
 The static IR drop of the slice is signed off with exactly this offset, against
 the specification's limit of 21 mV per rail at 1.25 times the power-virus
 power. The bumps land on the slice's own M9, so the whole limit belongs to the
-slice and none is left for the chip grid between bump and slice. The IR report
-also gives the drop at the worst offset of the bump grid, which is what you get
-if the slice is placed off this rule.
+slice and none is left for the chip grid between bump and slice. The drop at
+other offsets of the bump grid, which is what you get if the slice is placed
+off this rule, has not been computed.
 
-That gives four VDD and four VSS bumps, in two rows of four. M8 and M9 carry
+That gives eight VDD and eight VSS bumps, in four rows of four. The north and
+south rows stand 1.8 um inside the die edge, so half of each of their pads
+lies over the slice. M8 and M9 carry
 power only, so no chip route may cross the slice on them. Signal routing inside
 the slice uses M2 to M7.
 

@@ -415,9 +415,10 @@ The lane count is set to the value, within 1 to 3, whose cell count is nearest
 and the design was neither padded nor cut.
 
 Placed timing then called for the look-ahead decision loop and a deeper FIR and
-derotator pipeline (the stage plan above). The re-pipelined one-lane netlist has
-106,208 cells, 12,693 um2 of cells plus 1,157 um2 of macros (13,850 um2), 8,158
-flip-flops and 67 clock gates. The outline below is derived from it.
+derotator pipeline (the stage plan above), and ABC's area script, which maps for
+delay, was needed to reach 1.0 GHz. That one-lane netlist has 116,999 cells,
+13,349 um2 of cells plus 1,157 um2 of macros (14,506 um2), 8,160 flip-flops
+and 67 clock gates. The outline below is derived from it.
 
 Floorplan
 ---------
@@ -455,15 +456,16 @@ its scan twin is counted when the outline is sized. The macro area per lane is:
      - 4
      - 1,157.0
 
-The synthesized cells and macros take 13,850 um2, and the scan twins of the
-8,154 flops that go on chains raise that to 14,478 um2. The core must hold
-14,478 um2 / 0.52 = 27,842 um2. A 3:2 rectangle of that area is
-sqrt(1.5 x 27,842) = 204.36 um wide and 136.24 um high. Rounded up to whole
-sites of 0.054 um and whole rows of 0.27 um, the core is 204.390 um x 136.350 um
-(3,785 sites by 505 rows). The die adds 2.052 um on the west and east and
-2.160 um on the north and south, so it is 208.494 um x 140.670 um, with its
-centre at (104.247, 70.335). Positions below are in um from the die's lower left
-corner.
+The synthesized cells take 13,349 um2, and the scan twins of the 8,160 flops
+add 629 um2. Repair and buffering grew the cell area by 16% from the scan
+netlist to placement in the trial runs, so the cells are counted at 1.16 times
+their area, which gives 16,214 um2, and with the macros 17,371 um2. The core
+must hold 17,371 um2 / 0.52 = 33,406 um2. A 3:2 rectangle of that area, rounded
+up to whole sites of 0.054 um and whole rows of 0.27 um, is 223.884 um x
+149.310 um (4,146 sites by 553 rows). The die adds 2.052 um on the west and
+east and 2.160 um on the north and south, so it is 227.988 um x 153.630 um,
+with its centre at (113.994, 76.815). Positions below are in um from the die's
+lower left corner.
 
 .. list-table::
    :header-rows: 1
@@ -472,9 +474,23 @@ corner.
    * - Figure
      - Value
    * - cells, tap cells and macros after scan insertion
-     - 52.3% of the core
-   * - placed cell area
-     - measured at placement
+     - 45.6% of the core
+   * - cells, tap cells and macros after placement (run p3)
+     - 50.8% of the core
+   * - the same after the clock tree and hold repair (run c1)
+     - 53.4% of the core
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at the revision that run c1 placed. Placement (run p3)
+measured 15,697 um2 of standard cells and 123 um2 of tap cells, with 1,157
+um2 of macros, 16,977 um2 in all. At 52% utilization the core holds 32,648
+um2, and a 3:2 rectangle of that area, rounded up to whole sites and rows, is
+221.346 um x 147.690 um (4,099 sites by 547 rows). This outline is the one
+that joins the limits. The current floorplan, derived before placement from
+the netlist with the 1.16 growth factor, is 1.1% wider and taller (223.884 um
+x 149.310 um). A later floorplan is sized to the frozen outline.
 
 Lane and macros
 ~~~~~~~~~~~~~~~
@@ -519,20 +535,20 @@ The floorplan script snaps each macro to a grid of 0.432 um by 2.16 um.
      - Upper right (um)
    * - ``u_input_buffer_0``
      - MY
-     - (85.968, 90.720)
-     - (94.328, 124.320)
+     - (95.472, 97.200)
+     - (103.832, 130.800)
    * - ``u_input_buffer_1``
      - R0
-     - (114.048, 90.720)
-     - (122.408, 124.320)
+     - (123.984, 97.200)
+     - (132.344, 130.800)
    * - ``u_context_store``
      - MY
-     - (95.904, 60.480)
-     - (112.624, 82.080)
+     - (105.840, 66.960)
+     - (122.560, 88.560)
    * - ``u_output_buffer_ram``
      - MY
-     - (100.224, 19.440)
-     - (108.584, 47.440)
+     - (109.728, 25.920)
+     - (118.088, 53.920)
 
 Only R0 and MY are used, so the M4 pins of every macro stay on track. Every
 macro has a 5 um placement halo, and the pin edges keep room beyond it for hold
@@ -580,43 +596,49 @@ Supply enters only at the package bump array: 50 um pitch, VDD and VSS
 alternating over the whole outline, landing on M9. The bump centres fall at the
 die centre plus (25 + 50i, 25 + 50j) um, with VDD where i + j is even. The
 integration notes fix this offset. On this outline that gives four columns by
-two rows:
+four rows:
 
 .. list-table::
    :header-rows: 1
    :widths: 24 19 19 19 19
 
    * - Row (y)
-     - x = 29.247
-     - x = 79.247
-     - x = 129.247
-     - x = 179.247
-   * - 95.335 (north)
-     - VDD
-     - VSS
-     - VDD
-     - VSS
-   * - 45.335 (south)
+     - x = 38.994
+     - x = 88.994
+     - x = 138.994
+     - x = 188.994
+   * - 151.815 (north edge)
      - VSS
      - VDD
      - VSS
      - VDD
+   * - 101.815
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 51.815
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 1.815 (south edge)
+     - VDD
+     - VSS
+     - VDD
+     - VSS
 
-That is 4 VDD and 4 VSS bumps. Each bump lands on a 20 um square pad, and the IR
-analysis feeds its net at every point of the net's M9 straps under the pad. The
-IR script also reports the drop at the worst offset of the bump grid, as a
-figure for the integrator.
+That is 8 VDD and 8 VSS bumps. The edge rows stand 1.8 um inside the die, so
+only half of each of their pads lies over the slice. Each bump lands on a 20 um
+square pad, and the IR analysis feeds its net at every point of the net's M9
+straps under the part of the pad that lies on the die (``scripts/bump_sources.tcl``).
 
 The global grid is the kit's M1 and M2 rails, vertical straps on M5, M7 and M9
 and horizontal straps on M6 and M8. Macro grids join each macro's M4 power pins
 from M5. M8 and M9 carry power only and are used densely for it. The macro
-column stands midway between the two inner bump columns, and the bump rows
-cross the input buffers and the output buffer. Each input buffer has a bump of
-one net 16 um from its centre and one of the other net 41 um away, the context
-store has all four inner bumps 35 to 36 um from its centre, and the output
-buffer has a VDD and a VSS bump 28 um from its centre. The worst case found
-before this placement, an input buffer pair in a die corner 52 and 64 um from
-its nearest VDD bumps, cannot occur.
+column stands midway between the two inner bump columns, and the inner bump
+rows cross the input buffers and the output buffer, so no macro sits in a die
+corner far from its bumps.
 
 IR budget
 ~~~~~~~~~
@@ -771,27 +793,27 @@ Area and power
    * - cells
      - 53,000
      - 73,732
-     - 106,208
+     - 116,999 synthesized, 147,234 after the tree and repair (run g1)
    * - flip-flops
      - 9,100
      - 5,532
-     - 8,158
+     - 8,164
    * - cell area
      - 9,700 um2
      - 8,859 um2
-     - 12,693 um2
+     - 13,349 um2 synthesized, 16,613 um2 after the tree and repair (run g1)
    * - core area
      - 23,100 um2
      -
-     - 27,869 um2 (204.390 x 136.350 um)
+     - 33,428 um2 (223.884 x 149.310 um)
    * - SLVT share
      - at most 35% of cells
      -
-     - measured at sign-off
+     - 33.4% (run g1)
    * - virus power
      - 79 mW
      -
-     - measured at sign-off
+     - 76.6 mW of cells plus 12 mW of SRAMs, estimated on the clock tree database (run c1)
    * - SRAM power in the sign-off
      - 24 mW (8 x 3 mW)
      -

@@ -9,16 +9,21 @@ set report_dir $build_dir/reports
 file mkdir $report_dir
 
 # Fill the empty sites ahead of routing, decap first, so that the router
-# sees their metal
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# sees their metal. Each threshold flavour has its own implant, so fillers
+# of every flavour are offered to match their neighbours.
+set fillers {}
+foreach flavour {L R SL} {
+  foreach master {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${master}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fillers
 check_placement -verbose
 connect_supplies
 
 # Route M2 to M7 from the global routes in the database
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route \
-  -bottom_routing_layer M2 \
-  -top_routing_layer M7 \
   -output_drc $report_dir/route_drc.rpt \
   -output_maze $report_dir/route_maze.log \
   -drc_report_iter_step 5 \

@@ -41,3 +41,8 @@ $(VIEWS)/bichir_dfe.lef: $(STAMPS)/views.md5
 $(VIEWS)/bichir_dfe_%.lib: $(STAMPS)/views.md5
 	@mkdir -p $(LOGS) $(VIEWS)
 	VIEWS=$(VIEWS) VIEW_CORNER=$* $(OPENROAD) flow/timing_view.tcl 2>&1 | tee $(LOGS)/views_$*.log
+
+# Layout picture of the GDS for the run records (runs/layout.png is committed)
+.PHONY: picture
+picture: $(FLOW_BUILD)/6_final.gds scripts/layout_render.py
+	$(PYTHON_EXE) scripts/layout_render.py $< $(KIT)/KLayout/asap7.lyp runs/layout.png

@@ -4,8 +4,8 @@ BICHIR-DFE runs
 Each row is one run of the flow. Timing is at the slow corner (SS, 0.63 V,
 100 C) with the functional SDC, 30 ps uncertainty and 5% derates. Before the
 clock tree, clocks are ideal and parasitics are estimated from placement.
-Overflow and DRC counts need global and detailed routing, which no run has
-reached yet, so those columns are empty. Area is the standard-cell area
+Runs c1 and later have propagated clocks, and their hold column gives the
+worse of SS and FF. Overflow is that of global routing. Area is the standard-cell area
 without macros unless marked.
 
 .. list-table::
@@ -133,6 +133,36 @@ without macros unless marked.
      - 15,697
      - 136,653
      - second repair_timing on the legal placement, SLVT 32.6%, 50.8% utilization, early sign-off and floorplan check pass
+   * - c1
+     - 1
+     - clock tree and repair
+     - -38.8
+     - -35.9
+     - +11.4
+     -
+     - 16,569
+     - 146,654
+     - propagated clocks, placement parasitics, 4,588 hold buffers, SLVT 33.5%, 53.4% utilization, core skew 203 ps at SS (first_full_pass.rst)
+   * - g1
+     - 1
+     - global route, hold repair
+     - -97.7
+     - -127.0
+     - -3.0
+     - 0
+     - 16,613
+     - 147,234
+     - global-route parasitics, no setup repair, SLVT 33.4%, 53.5% utilization
+   * - r1
+     - 1
+     - detailed route, stopped
+     -
+     -
+     -
+     -
+     - 16,613
+     - 147,234
+     - 26,135 violations after the first of its iterations (35 min, 41.7 GB at 14 threads), stopped
 
 The placement picture of run p2 is ``placement.png`` (cell density from white
 to dark blue, SRAMs in orange, north at the top). Hold in run p2 is with ideal

@@ -43,5 +43,57 @@ to be repeated after the tree, and the requirements' remedies for a remaining
 hot spot are local straps and vias below M8 and spread clock buffers, with the
 global grid unchanged.
 
-The VSS rail and the worst bump offset of this run were still being solved
-when this record was written, and are not reported here.
+The VSS rail and the worst bump offset of this run were not reported.
+
+Estimate from simulated activity
+--------------------------------
+
+The own power scripts (``make power-compare``, ``make ir-maps``) simulate the
+bench's ``virus`` and ``workload`` runs on the netlist written from the stage
+database, read the switching activity of every pin over the window that the
+bench prints, and solve both rails at 1.25 times each run's power with the bump
+sources of the grid. The SRAMs count 3 mW each. Parasitics are estimated from
+placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Run
+     - VDD (mV)
+     - VSS (mV)
+     - Worst place
+   * - placement (run p3)
+     - virus
+     - 11.75
+     - 12.39
+     - clock gate ``g_stage_gate[10]``
+   * - placement (run p3)
+     - workload
+     - 11.61
+     - 12.08
+     - clock gate ``g_stage_gate[10]``
+   * - clock tree (run c1)
+     - virus
+     - 11.63
+     - 11.49
+     - a clock buffer of ``u_entry_gate``, and a repair buffer at the west edge
+   * - clock tree (run c1)
+     - workload
+     - 10.11
+     - 9.05
+     - clock buffers of ``u_entry_gate``
+
+Both rails are within the 16.8 mV allowed at placement and the 21 mV limit.
+The estimate of run p2 above took its activity from a default rate on every
+net and overstated the clock gates' load. On the clock tree database the
+virus draws 76.6 mW of cells (36.8 mW of it switching) and the workload
+63.7 mW (29.6 mW switching), plus 12 mW of SRAMs each. The VDD and VSS maps of
+the virus run are ``ir_c1_virus_vdd.png`` and ``ir_c1_virus_vss.png``, and
+``ir_c1_bumps.csv`` gives each bump's net, place and current. All three are
+copies of what ``make ir-maps POWER_STAGE=6_1_cts`` writes
+(``scripts/ir_map.py``). The worst bump
+offset has not been computed.
+
+.. image:: ir_c1_virus_vdd.png
+   :width: 600

@@ -171,6 +171,8 @@ module bichir_dfe_tb;
     longint end_cycle;
     realtime setup_ns;
     realtime end_ns;
+    bit judge_later;
+    string wait_miss;
   endclass
 
   localparam int PHASE_IDLE = 0;
@@ -219,6 +221,23 @@ module bichir_dfe_tb;
     return apb_requests.size() > 0 && (presetn === 1'b1 || apb_requests[0].through_reset);
   endfunction
 
+  // wait states of a completed transfer; error responses have no fixed count
+  function automatic string wait_state_miss(apb_request request);
+    string what;
+    what = apb_what(request);
+    if (request.status != APB_OKAY || request.through_reset) return "";
+    if (apb_side_address(request.address)) begin
+      if (request.waited != 0)
+        return $sformatf("%s: %0d wait states on an APB-side register, expected 0", what, request.waited);
+    end else if (preset_read_address(request.write, request.address) || (request.write && request.address == ADDR_PRESET_WRITE)) begin
+      if (request.waited < CORE_WAIT_STATES || request.waited > STORE_WAIT_STATES)
+        return $sformatf("%s: %0d wait states on a store access, expected %0d to %0d", what, request.waited, CORE_WAIT_STATES, STORE_WAIT_STATES);
+    end else if (request.waited != CORE_WAIT_STATES) begin
+      return $sformatf("%s: %0d wait states on a core-side register, expected %0d", what, request.waited, CORE_WAIT_STATES);
+    end
+    return "";
+  endfunction
+
   // judge a finished access against the response rules
   function automatic void apb_finish(int status);
     apb_request request;
@@ -232,18 +251,9 @@ module bichir_dfe_tb;
     last_setup_cycle = request.setup_cycle;
     last_end_cycle = request.end_cycle;
 
-    // wait states of a completed transfer; error responses have no fixed count
-    if (status == APB_OKAY && !request.through_reset) begin
-      if (apb_side_address(request.address)) begin
-        if (request.waited != 0)
-          fail($sformatf("%s: %0d wait states on an APB-side register, expected 0", what, request.waited));
-      end else if (preset_read_address(request.write, request.address) || (request.write && request.address == ADDR_PRESET_WRITE)) begin
-        if (request.waited < CORE_WAIT_STATES || request.waited > STORE_WAIT_STATES)
-          fail($sformatf("%s: %0d wait states on a store access, expected %0d to %0d", what, request.waited, CORE_WAIT_STATES, STORE_WAIT_STATES));
-      end else if (request.waited != CORE_WAIT_STATES) begin
-        fail($sformatf("%s: %0d wait states on a core-side register, expected %0d", what, request.waited, CORE_WAIT_STATES));
-      end
-    end
+    // judge the wait states now, or at the end of the run for a chained access
+    request.wait_miss = wait_state_miss(request);
+    if (request.wait_miss != "" && !request.judge_later) fail(request.wait_miss);
     if (status == APB_ERROR && request.rdata !== 32'h0 && request.address != ADDR_PRESET_WRITE)
       fail($sformatf("%s: PSLVERR with read data 0x%08h, expected 0", what, request.rdata));
     if (!request.write && status == APB_OKAY && $isunknown(request.rdata))
@@ -1921,9 +1931,14 @@ module bichir_dfe_tb;
   apb_request chain[$];
   logic [31:0] chain_expected[$];
   int chain_status[$];
+  int chained_accesses = 0;
+  string wait_misses[$];
 
   function automatic void chain_add(bit write, logic [11:0] address, logic [31:0] value, int status = APB_OKAY);
-    chain.push_back(apb_make(write, address, write ? value : 32'h0));
+    apb_request request;
+    request = apb_make(write, address, write ? value : 32'h0);
+    request.judge_later = 1;
+    chain.push_back(request);
     chain_expected.push_back(value);
     chain_status.push_back(status);
   endfunction
@@ -1944,8 +1959,11 @@ module bichir_dfe_tb;
         fail($sformatf("%s: status %0d, expected %0d", access, chain[i].status, chain_status[i]));
       else if (!chain[i].write && chain[i].status == APB_OKAY && chain[i].rdata !== chain_expected[i])
         fail($sformatf("%s: read 0x%08h, expected 0x%08h", access, chain[i].rdata, chain_expected[i]));
+      if (chain[i].wait_miss != "")
+        wait_misses.push_back($sformatf("%s, ended at %0.1f ns [%s]", chain[i].wait_miss, chain[i].end_ns, what));
     end
-    note($sformatf("%0d accesses back to back", chain.size()));
+    note($sformatf("%0d accesses back to back, data and responses checked", chain.size()));
+    chained_accesses += chain.size();
     chain.delete();
     chain_expected.delete();
     chain_status.delete();
@@ -2002,13 +2020,14 @@ module bichir_dfe_tb;
     restart_presets[0] = presets[0];
     enable_view = 4'b0001;
 
-    note("store accesses among refused and local ones");
+    note("store accesses among core, refused and local ones");
     word_1_2 = {$urandom, $urandom};
     chain_add(1'b1, ADDR_STAGE_LO, word_1_2[31:0]);
     chain_add(1'b1, ADDR_STAGE_HI, word_1_2[63:32]);
     chain_add(1'b1, ADDR_PRESET_WRITE, preset_command(1, 2));
     chain_add(1'b0, preset_1_2 + 12'h4, word_1_2[63:32]);
     chain_add(1'b0, preset_1_2, word_1_2[31:0]);
+    chain_add(1'b0, ADDR_COMMIT, 32'h1);
     chain_add(1'b1, ADDR_PRESET_WRITE, preset_command(0, 1), APB_ERROR);
     chain_add(1'b0, preset_0_1, word_0_1[31:0]);
     chain_add(1'b0, 12'h020, 32'h0, APB_ERROR);
@@ -2025,6 +2044,12 @@ module bichir_dfe_tb;
     expect_preset(0, 1);
     expect_preset(1, 2);
     check_counters();
+
+    // Report the wait states last, so that a miss there stops no data or
+    // response check above.
+    foreach (wait_misses[i]) note(wait_misses[i]);
+    if (wait_misses.size() > 0)
+      fail($sformatf("%0d of %0d chained accesses took other wait states than the interface specifies", wait_misses.size(), chained_accesses));
   endtask
 
   task automatic run_txbus();
@@ -2358,8 +2383,13 @@ module bichir_dfe_tb;
     int transfer_cycles;
     int trials;
 
+    // Write every preset word of context 0 first. The sweep visits words 0
+    // to 7, and an unwritten store word holds random data that the bench's
+    // copy cannot know.
+    note("writing the 8 preset words of context 0");
+    load_random_presets(0, 1'b1);
+
     note("measuring one APB-to-core transfer");
-    load_preset(0, 0, 64'h0123_4567_89AB_CDEF);
     apb_write(ADDR_STAGE_LO, 32'h3333_4444);
     apb_write(ADDR_STAGE_HI, 32'h1111_2222);
     fork
