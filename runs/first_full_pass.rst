@@ -126,6 +126,50 @@ buffers crowd the rows at 53.5% utilization. The next pass should route from
 the same global routes with the iteration time in view (about 35 minutes an
 iteration at this size), and may hold back more of M2 at global route.
 
+Sign-off on the global-route database
+-------------------------------------
+
+With ``-D stage=6_2_grt``, the sign-off's logic and layout checks that need
+no wiring ran on the database of run g1, each in its own folder. Each item
+passed on content. Every check still reads FAIL, because its pending row
+(written for the missing routed database) has nothing under it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Items passed
+     - Notes
+   * - size
+     - 2 of 2
+     - 117,000 synthesized cells against 150,000
+   * - structure
+     - 7 of 7
+     - one listed latch, the scan lockup latch
+   * - equiv
+     - 6 of 6
+     - compared with ``scan_en`` = 0; scan outputs not compared
+   * - rtl
+     - 7 of 7
+     - 22 of 26,015 points rest on 20,000 random cycles (FIR partial sums)
+   * - crossings
+     - 7 of 7
+     - after the scan port fix; shift mode is not searched
+   * - placement
+     - 4 of 4
+     - 53.5% utilization
+   * - macros
+     - 15 of 15
+     -
+   * - grid
+     - 7 of 7
+     - both rails reach the bump sources
+
+The own layout checks on the same database (``make check-layout
+LAYOUT_STAGE=6_2_grt``) pass for SLVT (33.4%), utilization (53.5%) and the
+grid (no shape changed since the grid stage), and fail for core skew:
+203.6 ps at SS, 124.0 ps at FF and 151.5 ps at TT, with placement parasitics.
+
 What failed or went unchecked
 -----------------------------
 
