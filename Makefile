@@ -165,7 +165,7 @@ OWN_CHECKS = bench-misses xcheck check-layout scan-sim power-compare ir-maps
 signoff: gds views sram-liberty
 	status=0; \
 	scripts/own_checks.sh $(OWN_CHECKS) || status=1; \
-	$(SIGNOFF) || status=1; \
+	$(SIGNOFF) -j $(THREADS) || status=1; \
 	exit $$status
 
 clean-flow:
