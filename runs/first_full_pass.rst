@@ -268,6 +268,29 @@ candidates) and one-step upsizing of weak drivers, was tried up to global
 routing only and is not in the flow: with an assumed 25 ps a delay stage, its
 165 planned delays took setup to -61.5 ps instead of -33.0 ps.
 
+Two further drafts, also not in the flow, placed the delays one leaf at a
+time on the swapped database of run m1, up to global routing: the timer read
+the leaf's registers again after each buffer, and the buffer stayed only
+where the worse of their capture and launch slack gained by 2 ps and their
+hold stayed above 10 ps. Each buffer (BUFx2, RVT) read 13 to 20 ps with pin
+loads only.
+
+* With the buffer ahead of the leaf, 25 leaves took 31 buffers and setup
+  read -83.0 ps (TNS -12.6 ns) against -32.9 ps (-2.04 ns) without the
+  delays. The net ahead of a leaf, which its sibling leaves share, loses its
+  extracted parasitics once its pins change, so the sibling registers read
+  their clocks early.
+* With the buffer after the leaf, on the leaf's own output net, 45 leaves
+  took 45 buffers and setup read -41.1 ps with TNS -0.53 ns. The worst path
+  (a sample register to a FIR partial sum) was not traced; a leaf whose
+  buffer was tried and taken out again keeps no parasitics on its output
+  net either, which reads its registers' clocks early, and is the suspected
+  cause.
+
+Planning the delays on annotated arc delays, with the database's
+parasitics untouched, and inserting the buffers only afterwards, is the
+next step. Nothing of these drafts was routed.
+
 Second threshold-swap ECO (run e2)
 ----------------------------------
 
@@ -498,6 +521,63 @@ On run e1 the same checks gave: skew 191.6, 110.3 and 139.4 ps; SLVT 34.9%;
 power 37.97 against 30.38 mW; IR virus VDD 11.62 and VSS 12.32 mV
 (``ir_e1_virus_vdd.png``, ``ir_e1_virus_vss.png``, ``ir_e1_bumps.csv``).
 
+Rebuild from a clean checkout (run m1)
+--------------------------------------
+
+``make signoff THREADS=14`` ran in a fresh clone of commit 3d08f17 with an
+empty build folder, from 10:14 UTC on 2026-12-25. Times are wall-clock on
+15 cores:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Ended
+     - Result
+   * - synthesis
+     - 10:18
+     - netlist byte-identical to that of runs p3 to e2
+   * - floorplan, grid
+     - 10:22
+     - 77 bytes of the databases differ from the earlier build; the scan
+       database that follows is byte-identical
+   * - scan, global and detailed placement, tree preparation
+     - 11:11
+     - byte-identical to the earlier build (``4_scan`` to ``6_0_tree``), so
+       those stages match the committed constraints, scan port fix included;
+       setup -16.9 ps, hold -10.7 ps (as p3)
+   * - clock tree and repair
+     - 12:02
+     - setup -38.8 ps, hold +11.4 ps, 146,655 cells (c1: 146,654); this run
+       used 14 threads where c1 used 8, and the hold repair found one more
+       endpoint
+   * - global route and repair
+     - 12:25
+     - no overflow; setup -104.9 ps, TNS -125.7 ns, hold +1.3 ps, 727 hold
+       buffers, 147,390 cells, 53.6% utilization (g1: -97.7 ps, -127.0 ns,
+       -3.0 ps, 570 buffers)
+   * - detailed route
+     - 14:27
+     - 0 violations after 8 iterations (25,875, 4,071, 3,027, 134, 7, 2, 2,
+       0), 1 h 54 min of routing, 816,445 um of wire, 1,362,793 vias, 46.8 GB
+       peak
+   * - extraction and threshold swap
+     - 14:35
+     - setup -102.8 to -73.6 ps, TNS -23.3 ns, hold -8.4 ps, SLVT 34.90% (e1:
+       -72.6 ps, -22.9 ns, -9.3 ps)
+   * - clock and repair ECO
+     - stopped
+     - its edits reached the global route (11 clock nodes hoisted, 4 SRAM
+       buffers, 2 slew buffers; setup -32.9 ps and hold +8.1 ps on the
+       extracted parasitics, against -33.0 and +8.2 in k1); stopped at 14:43
+       before detailed routing
+
+The committed files rebuilt the flow through the swapped routed database.
+Global routing read setup 7.2 ps worse than g1, the swap ended 1.0 ps worse
+than e1, and the route ECO's edits read within 0.1 ps of k1 at global route. The route ECO's detailed routing, the second swap,
+the GDS, the views, the own checks and the whole sign-off of ``make signoff``
+remain to run in that clone.
+
 What failed or went unchecked
 -----------------------------
 
@@ -510,11 +590,13 @@ What failed or went unchecked
   antenna rules, so LVS is a connectivity trace and antennas are unjudged.
 * The SRAMs have typical timing and power views only, so their paths, power
   and IR share are estimates.
-* ``make signoff`` was not run from a clean checkout as one command: its
-  stages ran in this order from the committed files, with the stages up to
-  placement built before the scan port fix (``scan_in[1]`` and
-  ``scan_out[0]`` on ``pclk``). Run g1 and later read the fixed constraints,
-  so a rebuild from the committed files differs in the scan port paths.
+* ``make signoff`` has not yet reached its verdict from a clean checkout. Run
+  m1 (above) ran it from a fresh clone through the threshold-swap ECO on the
+  routed database and was stopped in the route ECO stage, before detailed
+  routing, because its remaining stages (about 3.5 hours) could not end
+  in the time left for the run. A rerun of ``make signoff`` in that clone goes
+  on from the route ECO stage, since each stage reruns only when its inputs'
+  content changes.
 * ``flow/route_eco.tcl`` repeats the fill list of ``flow/detail_route.tcl`` and
   a slack procedure of ``flow/eco.tcl``; moving them into ``flow/setup.tcl``
   would change every stage's inputs and rerun the flow from synthesis, so

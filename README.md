@@ -127,9 +127,11 @@ not listed in `design.json` but run by `make bench-misses`, and stands in
 - Setup misses at SS by 37.1 ps over 412 endpoints (-4.43 ns) after the clock
   and repair ECO and the second threshold swap. The SLVT share is at 34.9%
   of its 35% cap, and each routing ECO costs over an hour of detailed
-  routing. A draft of delay buffers ahead of the look-ahead candidates' leaves
-  (useful skew the other way) overshot with its assumed stage delay and is
-  not in the flow.
+  routing. Drafts of delay buffers at the leaves of the look-ahead candidates
+  (useful skew the other way) are not in the flow: at global routing the
+  best read TNS -0.53 ns against -2.04 ns but WNS -41.1 ps against -32.9 ps,
+  with parasitics lost on the nets that its trials changed
+  (`runs/first_full_pass.rst`, Clock and repair ECO).
 - Hold misses by 17.7 ps at FF on 72 endpoints, worst the output buffer
   SRAM's write-data pins: its new clock buffer hangs on a long trunk branch
   and the SRAM is clocked later than before the ECO.
@@ -142,10 +144,14 @@ not listed in `design.json` but run by `make bench-misses`, and stands in
   metal to pins) and no antenna rules.
 - The APB bridge takes 4 wait states instead of 3 on back-to-back core-side
   accesses (`make bench-misses`, listed in `signoff/pending`).
-- The stages up to placement were built with the scan port constraints before
-  their fix (only `scan_in[0]` is on `pclk`); a rebuild from the committed
-  files differs there, and `make signoff` has not been run from a clean
-  checkout as one command.
+- `make signoff` has not yet reached its verdict from a clean checkout. Run m1
+  ran it in a fresh clone of commit 3d08f17 through the threshold swap on the
+  routed database (4 h 21 min at 14 threads) and was stopped in the route ECO
+  stage, before its detailed routing; the route ECO, the second swap, the
+  GDS, the views, the own checks and the whole sign-off remain. Its databases
+  from scan insertion to the tree stage are byte-identical to those of the
+  runs above, so those stages match the committed constraints
+  (`runs/first_full_pass.rst`, run m1).
 - The bench cannot show sample acceptance from the fourth clock edge after a
   core reset, or the miss and bank-choice timing, with one lane.
 - `rtl/lane_derotator.sv` and `rtl/lane_rotate_back.sv` repeat the same rotate
