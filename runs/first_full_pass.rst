@@ -286,10 +286,15 @@ loads only.
   buffer was tried and taken out again keeps no parasitics on its output
   net either, which reads its registers' clocks early, and is the suspected
   cause.
+* The same with the extracted parasitics read again after the trials, which
+  gives the restored nets their parasitics back (296 warnings for nets and
+  pins that the edits changed): setup -30.4 ps, TNS -0.32 ns and hold
+  +8.0 ps after the repairs, with 945 nets to route again (552 without the
+  delays). The run without the delays did not read the parasitics a second
+  time, so part of the 2.5 ps may come from that read alone.
 
-Planning the delays on annotated arc delays, with the database's
-parasitics untouched, and inserting the buffers only afterwards, is the
-next step. Nothing of these drafts was routed.
+Routing and extracting the last draft decides whether it joins the flow.
+Nothing of these drafts was routed.
 
 Second threshold-swap ECO (run e2)
 ----------------------------------

@@ -128,9 +128,9 @@ not listed in `design.json` but run by `make bench-misses`, and stands in
   and repair ECO and the second threshold swap. The SLVT share is at 34.9%
   of its 35% cap, and each routing ECO costs over an hour of detailed
   routing. Drafts of delay buffers at the leaves of the look-ahead candidates
-  (useful skew the other way) are not in the flow: at global routing the
-  best read TNS -0.53 ns against -2.04 ns but WNS -41.1 ps against -32.9 ps,
-  with parasitics lost on the nets that its trials changed
+  (useful skew the other way) are not in the flow and were not routed: at
+  global routing on run m1's swapped database the best read setup -30.4 ps
+  and TNS -0.32 ns against -32.9 ps and -2.04 ns without them
   (`runs/first_full_pass.rst`, Clock and repair ECO).
 - Hold misses by 17.7 ps at FF on 72 endpoints, worst the output buffer
   SRAM's write-data pins: its new clock buffer hangs on a long trunk branch
