@@ -526,7 +526,149 @@ foreach pass {1 2 3} {
   }
 }
 
-note "clock edits: [llength $hoists] gates hoisted, $removed buffers removed, [llength $sram_moves] SRAM buffers, [llength $slow_pins] slew buffers"
+# 3b. Optional (ROUTE_ECO_DELAYS=1, off by default and never routed so far):
+# delay buffers at leaves whose registers capture a setup miss at SS while
+# they launch with slack to spare. Judged at global routing only, on the
+# swapped database of run m1 (runs/first_full_pass.rst, Clock and repair ECO).
+set delays 0
+set delay_buffers 0
+if {[info exists ::env(ROUTE_ECO_DELAYS)] && $::env(ROUTE_ECO_DELAYS)} {
+  # Delay buffers at leaves whose registers capture a setup miss at
+  # SS while they launch with slack to spare. One leaf at a time, worst capture
+  # first: a buffer goes in, the timer reads the leaf's registers again, and
+  # the buffer stays only where the worse of capture and launch slack gained
+  # and hold at FF stays above its floor; a second buffer is tried the same way.
+  # New nets count their pins only, so the gain read here is checked again
+  # after routing and extraction.
+  set delay_buffer BUFx2_ASAP7_75t_R
+  set max_delay_stages 2
+  set max_delays 120
+  set delay_min_gain 2.0
+  set delay_hold_floor 10.0
+
+  proc leaf_slacks {leaf} {
+    global port_registers
+    set capture 1e30
+    set launch 1e30
+    set hold 1e30
+    set count 0
+    set ports 0
+    foreach sink [node_sinks $leaf] {
+      set reg [$sink getInst]
+      if {[[$reg getMaster] isBlock]} {
+        continue
+      }
+      if {[dict exists $port_registers [$reg getName]]} {
+        incr ports
+      }
+      set capture [expr {min($capture, [data_pin_slack $reg {D}])}]
+      set launch [expr {min($launch, [data_pin_slack $reg {QN Q}])}]
+      set d [$reg findITerm D]
+      if {$d ne "NULL"} {
+        set hold [expr {min($hold, [get_property [sta_pin $d] slack_min])}]
+      }
+      incr count
+    }
+    return [list $capture $launch $hold $count $ports]
+  }
+
+  # The buffer goes after the leaf and takes over the leaf's output net, so
+  # that the extracted parasitics of the net ahead of the leaf, which its
+  # sibling leaves share, stay in the timing graph; the leaf's own output net
+  # loses its parasitics while a buffer stands on it, and keeps none after a
+  # buffer is taken out again.
+  proc insert_delay {leaf name} {
+    global block db
+    set out [$leaf findITerm Y]
+    set net [$out getNet]
+    set master [$db findMaster $::delay_buffer]
+    set inst [odb::dbInst_create $block $master $name]
+    set link [odb::dbNet_create $block ${name}_net]
+    $link setSigType CLOCK
+    lassign [$leaf getLocation] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set was_touched [dict exists $::touched_nets [$net getName]]
+    $out disconnect
+    $out connect $link
+    [$inst findITerm A] connect $link
+    [$inst findITerm Y] connect $net
+    touch $net
+    touch $link
+    return [list $inst $link $net $was_touched]
+  }
+
+  proc remove_delay {leaf undo} {
+    lassign $undo inst link net was_touched
+    set out [$leaf findITerm Y]
+    [$inst findITerm Y] disconnect
+    [$inst findITerm A] disconnect
+    $out disconnect
+    $out connect $net
+    dict unset ::touched_nets [$link getName]
+    if {!$was_touched} {
+      dict unset ::touched_nets [$net getName]
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $link
+  }
+
+  set hoisted [dict create]
+  foreach hoist $hoists {
+    dict set hoisted [[lindex $hoist 0] getName] 1
+  }
+  set delay_candidates {}
+  foreach leaf $leaves {
+    if {[dict exists $hoisted [$leaf getName]]} {
+      continue
+    }
+    lassign [leaf_slacks $leaf] capture launch hold count ports
+    if {$count == 0 || $ports > 0 || $capture >= 0.0 || $launch <= $capture + $delay_min_gain} {
+      continue
+    }
+    lappend delay_candidates [list $leaf $capture]
+  }
+  set delay_candidates [lsort -real -index 1 $delay_candidates]
+  note "delay candidates: [llength $delay_candidates] leaves capture a setup miss and launch with more slack"
+  foreach candidate $delay_candidates {
+    if {$delays >= $max_delays} {
+      break
+    }
+    set leaf [lindex $candidate 0]
+    lassign [leaf_slacks $leaf] capture launch hold count ports
+    set first [list $capture $launch $hold]
+    set stages 0
+    while {$stages < $max_delay_stages && $capture < 0.0} {
+      set undo [insert_delay $leaf "clkbuf_delay_${stages}_[$leaf getName]"]
+      lassign [leaf_slacks $leaf] new_capture new_launch new_hold
+      set before_worst [expr {min($capture, $launch)}]
+      set after_worst [expr {min($new_capture, $new_launch)}]
+      if {$after_worst < $before_worst + $delay_min_gain || $new_hold < min($hold, $delay_hold_floor)} {
+        remove_delay $leaf $undo
+        break
+      }
+      set capture $new_capture
+      set launch $new_launch
+      set hold $new_hold
+      incr stages
+      incr delay_buffers
+    }
+    if {$stages > 0} {
+      incr delays
+      note [format "delay %s (%d registers) by %d buffer(s): capture %.1f -> %.1f ps, launch %.1f -> %.1f ps, hold %.1f -> %.1f ps" \
+        [$leaf getName] $count $stages [lindex $first 0] $capture [lindex $first 1] $launch [lindex $first 2] $hold]
+    }
+  }
+  note "delays: $delays leaves, $delay_buffers buffers; setup WNS [worst_slack max] ps at SS, hold WNS [worst_slack min] ps"
+  # Read the extracted parasitics again: the output nets of the leaves whose
+  # trial buffer was taken out have their first connections back and take
+  # their parasitics again; a net whose driver is now a delay buffer keeps
+  # none (its driver is not in the file)
+  read_spef $spef
+  note "parasitics read again: setup WNS [worst_slack max] ps at SS, hold WNS [worst_slack min] ps"
+}
+
+note "clock edits: [llength $hoists] nodes hoisted, $delays leaves delayed by $delay_buffers buffers, $removed buffers removed, [llength $sram_moves] SRAM buffers, [llength $slow_pins] slew buffers"
 
 # Legalise with every cell of the routed database held in place, except the
 # new ones and those whose master changed

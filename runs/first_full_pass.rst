@@ -268,7 +268,7 @@ candidates) and one-step upsizing of weak drivers, was tried up to global
 routing only and is not in the flow: with an assumed 25 ps a delay stage, its
 165 planned delays took setup to -61.5 ps instead of -33.0 ps.
 
-Two further drafts, also not in the flow, placed the delays one leaf at a
+Further drafts placed the delays one leaf at a
 time on the swapped database of run m1, up to global routing: the timer read
 the leaf's registers again after each buffer, and the buffer stayed only
 where the worse of their capture and launch slack gained by 2 ps and their
@@ -293,8 +293,11 @@ loads only.
   delays). The run without the delays did not read the parasitics a second
   time, so part of the 2.5 ps may come from that read alone.
 
-Routing and extracting the last draft decides whether it joins the flow.
-Nothing of these drafts was routed.
+The last draft is in ``flow/route_eco.tcl`` behind ``ROUTE_ECO_DELAYS=1``,
+off by default, so that ``make reroute`` still makes run k1's edits; with the
+switch, the stage repeated the draft's figures at global routing
+(``ROUTE_ECO_STOP=grt``). Routing and extracting it decides whether it
+becomes the default. None of these drafts was routed.
 
 Second threshold-swap ECO (run e2)
 ----------------------------------

@@ -127,10 +127,11 @@ not listed in `design.json` but run by `make bench-misses`, and stands in
 - Setup misses at SS by 37.1 ps over 412 endpoints (-4.43 ns) after the clock
   and repair ECO and the second threshold swap. The SLVT share is at 34.9%
   of its 35% cap, and each routing ECO costs over an hour of detailed
-  routing. Drafts of delay buffers at the leaves of the look-ahead candidates
-  (useful skew the other way) are not in the flow and were not routed: at
-  global routing on run m1's swapped database the best read setup -30.4 ps
-  and TNS -0.32 ns against -32.9 ps and -2.04 ns without them
+  routing. Delay buffers at the leaves of the look-ahead candidates (useful skew
+  the other way) are in `flow/route_eco.tcl` behind `ROUTE_ECO_DELAYS=1`,
+  off by default and never routed: at global routing on run m1's swapped
+  database they read setup -30.4 ps and TNS -0.32 ns against -32.9 ps and
+  -2.04 ns without them
   (`runs/first_full_pass.rst`, Clock and repair ECO).
 - Hold misses by 17.7 ps at FF on 72 endpoints, worst the output buffer
   SRAM's write-data pins: its new clock buffer hangs on a long trunk branch
