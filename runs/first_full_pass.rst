@@ -289,14 +289,15 @@ loads only.
 * The same with the extracted parasitics read again after the trials, which
   gives the restored nets their parasitics back (296 warnings for nets and
   pins that the edits changed): setup -30.4 ps, TNS -0.32 ns and hold
-  +8.0 ps after the repairs, with 945 nets to route again (552 without the
-  delays). The run without the delays did not read the parasitics a second
+  +8.0 ps after the repairs, with 945 nets to route again (409 without the
+  delays on the same database). The run without the delays did not read the parasitics a second
   time, so part of the 2.5 ps may come from that read alone.
 
 The last draft is in ``flow/route_eco.tcl`` behind ``ROUTE_ECO_DELAYS=1``,
 off by default, so that ``make reroute`` still makes run k1's edits; with the
 switch, the stage repeated the draft's figures at global routing
-(``ROUTE_ECO_STOP=grt``). Routing and extracting it decides whether it
+(``ROUTE_ECO_STOP=grt``), and without it repeated run m1's own route ECO
+(-32.9 ps, -2.04 ns, 409 nets). Routing and extracting it decides whether it
 becomes the default. None of these drafts was routed.
 
 Second threshold-swap ECO (run e2)
