@@ -205,14 +205,14 @@ without macros unless marked.
      - flow extraction of k1 read -40.9 ps, -6.83 ns and hold -24.1 ps; 1,007 cells RVT to LVT, 104 LVT to SLVT, SLVT 34.9%; sign-off: setup -37.1 ps (412 endpoints), hold -17.7 ps at FF (72 endpoints), clock-pin slew passes
    * - m1
      - 1
-     - ``make signoff`` from a clean checkout, through the threshold swap on the routed database; stopped in the route ECO
+     - ``make signoff`` from a clean checkout, through the threshold swap on the routed database; stopped in the route ECO, then run again from it, whose detailed routing failed (DRT-1231)
      - -73.6
      - -23.3
      - -8.4
      - 0
      - 16,624
      - 147,390
-     - commit 3d08f17, 14 threads throughout; databases byte-identical to the earlier build from scan to the tree stage; detailed route 0 violations after 8 iterations, 1 h 54 min, 816,445 um, 46.8 GB peak; route ECO read -32.9 ps at global route (first_full_pass.rst)
+     - commit 3d08f17, 14 threads throughout; databases byte-identical to the earlier build from scan to the tree stage; detailed route 0 violations after 8 iterations, 1 h 54 min, 816,445 um, 46.8 GB peak; route ECO read -32.9 ps at global route; continued at commit 0373057, the route ECO's detailed routing stopped in its third pass on a pin without access point (first_full_pass.rst)
 
 The layout of run e2 is ``layout.png`` (M2 to M7 and cell outlines, streamed
 GDS), with a 12 x 8 um detail in ``layout_detail.png``.

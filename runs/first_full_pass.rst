@@ -580,12 +580,29 @@ empty build folder, from 10:14 UTC on 2026-12-25. Times are wall-clock on
        buffers, 2 slew buffers; setup -32.9 ps and hold +8.1 ps on the
        extracted parasitics, against -33.0 and +8.2 in k1); stopped at 14:43
        before detailed routing
+   * - clock and repair ECO, continued
+     - 17:35 (failed)
+     - ``make signoff THREADS=14`` again in the same clone, fast-forwarded
+       to commit 0373057 (``flow/route_eco.tcl`` then held the leaf delays
+       behind their switch, off), from 16:23: the stage ran again from its
+       start, its detailed routing left 1,910, 522 and 515 violations after
+       the first three passes and stopped in the third with ``[ERROR
+       DRT-1231] Pin ...g_bank[2].u_bank.g_tap_word[0].value[17]$_DFF_P_/D
+       does not have access point``; ``make`` stopped there
 
 The committed files rebuilt the flow through the swapped routed database.
 Global routing read setup 7.2 ps worse than g1, the swap ended 1.0 ps worse
-than e1, and the route ECO's edits read within 0.1 ps of k1 at global route. The route ECO's detailed routing, the second swap,
-the GDS, the views, the own checks and the whole sign-off of ``make signoff``
-remain to run in that clone.
+than e1, and the route ECO's edits read within 0.1 ps of k1 at global route.
+The route ECO's detailed routing then failed on a pin that the ECO did not
+touch: the flip-flop kept its place and its D net kept its wires (read on
+the stage's database at global routing), and a hold buffer stands two sites
+to its left. In the router's public source, DRT-1231 is raised when none of
+a pin's access points falls inside the routing box of the worker that
+reroutes its net; the pin access pass before routing reported no pin
+without access. Run k1 routed the same ECO on the earlier build, whose tree
+stage ran at 8 threads, without it. So ``make signoff`` has still not reached its verdict from a clean
+checkout: the second threshold swap, the GDS, the views, the own checks and
+the whole sign-off did not run in that clone.
 
 What failed or went unchecked
 -----------------------------
@@ -601,11 +618,8 @@ What failed or went unchecked
   and IR share are estimates.
 * ``make signoff`` has not yet reached its verdict from a clean checkout. Run
   m1 (above) ran it from a fresh clone through the threshold-swap ECO on the
-  routed database and was stopped in the route ECO stage, before detailed
-  routing, because its remaining stages (about 3.5 hours) could not end
-  in the time left for the run. A rerun of ``make signoff`` in that clone goes
-  on from the route ECO stage, since each stage reruns only when its inputs'
-  content changes.
+  routed database; the route ECO's detailed routing then failed with
+  DRT-1231 on a flip-flop's D pin that the ECO did not touch.
 * ``flow/route_eco.tcl`` repeats the fill list of ``flow/detail_route.tcl`` and
   a slack procedure of ``flow/eco.tcl``; moving them into ``flow/setup.tcl``
   would change every stage's inputs and rerun the flow from synthesis, so

@@ -147,11 +147,13 @@ not listed in `design.json` but run by `make bench-misses`, and stands in
   accesses (`make bench-misses`, listed in `signoff/pending`).
 - `make signoff` has not yet reached its verdict from a clean checkout. Run m1
   ran it in a fresh clone of commit 3d08f17 through the threshold swap on the
-  routed database (4 h 21 min at 14 threads) and was stopped in the route ECO
-  stage, before its detailed routing; the route ECO, the second swap, the
-  GDS, the views, the own checks and the whole sign-off remain. Its databases
-  from scan insertion to the tree stage are byte-identical to those of the
-  runs above, so those stages match the committed constraints
+  routed database (4 h 21 min at 14 threads). Run again at commit 0373057,
+  the route ECO's detailed routing failed in its third pass with DRT-1231
+  (a flip-flop D pin that the ECO did not touch has no access point inside
+  the router's worker box), so the second swap, the GDS, the views, the own
+  checks and the whole sign-off did not run there. Its databases from scan
+  insertion to the tree stage are byte-identical to those of the runs above,
+  so those stages match the committed constraints
   (`runs/first_full_pass.rst`, run m1).
 - The bench cannot show sample acceptance from the fourth clock edge after a
   core reset, or the miss and bank-choice timing, with one lane.
