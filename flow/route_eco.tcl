@@ -27,11 +27,13 @@
 #   3. puts a leaf buffer beside each register clock pin whose slew at SS is
 #      over the limit below
 #   4. repairs slew and capacitance, then hold at both corners, on the
-#      extracted parasitics; a net that this stage creates or changes has
-#      none until it is routed and extracted again, and counts only its pins
-#      (the global routes read back from a routed database miss pins,
-#      RSZ-0074, and placement parasitics read setup 32 ps and hold 20 ps
-#      better than the extracted on this database)
+#      extracted parasitics; a net that this stage creates or changes takes
+#      placement (Steiner) parasitics until it is routed and extracted
+#      again, and the repairs estimate the nets that they change the same
+#      way (the global routes read back from a routed database miss pins,
+#      RSZ-0074, so they serve no net; placement parasitics on every net
+#      read setup 32 ps and hold 20 ps better than the extracted on this
+#      database, so the unchanged nets keep their extracted ones)
 #   5. legalises, reroutes the changed nets globally, removes the wires of
 #      every net whose pins moved or changed, and routes those in detail
 #
@@ -56,6 +58,9 @@ set spef [file rootname $input].spef
 if {![file exists $spef]} {
   error "route_eco: no parasitics $spef; run flow/extract.tcl on $input first"
 }
+# Placement parasitics first, which set up the estimator for the nets that
+# this stage changes, then the extracted parasitics over every routed net
+estimate_parasitics -placement
 read_spef $spef
 
 # Limits of the moves, in ps
@@ -87,6 +92,20 @@ proc touch {net} {
   if {$net ne "NULL"} {
     dict set ::touched_nets [$net getName] 1
   }
+}
+
+# Placement (Steiner) parasitics for a net whose pins changed: the timing
+# graph drops a net's extracted parasitics when its pins change, and a net
+# without parasitics counts only its pins, which hid the long wires of the
+# moved clock pins (run e2: the output buffer SRAM's feed net read 8.8 fF
+# without them and 34.0 fF extracted, and its write-data hold went from
+# +8.2 ps here to -17.7 ps at FF in the sign-off)
+proc estimate_net {net} {
+  foreach iterm [$net getITerms] {
+    est::estimate_parasitic_net [get_nets -of_objects [sta_pin $iterm]]
+    return 1
+  }
+  return 0
 }
 
 proc driver_of {net} {
@@ -538,8 +557,8 @@ if {[info exists ::env(ROUTE_ECO_DELAYS)] && $::env(ROUTE_ECO_DELAYS)} {
   # first: a buffer goes in, the timer reads the leaf's registers again, and
   # the buffer stays only where the worse of capture and launch slack gained
   # and hold at FF stays above its floor; a second buffer is tried the same way.
-  # New nets count their pins only, so the gain read here is checked again
-  # after routing and extraction.
+  # The nets that a trial changes take placement parasitics, so the gain
+  # read here is checked again after routing and extraction.
   set delay_buffer BUFx2_ASAP7_75t_R
   set max_delay_stages 2
   set max_delays 120
@@ -575,8 +594,9 @@ if {[info exists ::env(ROUTE_ECO_DELAYS)] && $::env(ROUTE_ECO_DELAYS)} {
   # The buffer goes after the leaf and takes over the leaf's output net, so
   # that the extracted parasitics of the net ahead of the leaf, which its
   # sibling leaves share, stay in the timing graph; the leaf's own output net
-  # loses its parasitics while a buffer stands on it, and keeps none after a
-  # buffer is taken out again.
+  # and the new link take placement parasitics while a buffer stands on it,
+  # and the leaf's net keeps them after a buffer is taken out again, until
+  # the extracted parasitics are read again below.
   proc insert_delay {leaf name} {
     global block db
     set out [$leaf findITerm Y]
@@ -595,6 +615,8 @@ if {[info exists ::env(ROUTE_ECO_DELAYS)] && $::env(ROUTE_ECO_DELAYS)} {
     [$inst findITerm Y] connect $net
     touch $net
     touch $link
+    estimate_net $net
+    estimate_net $link
     return [list $inst $link $net $was_touched]
   }
 
@@ -605,6 +627,7 @@ if {[info exists ::env(ROUTE_ECO_DELAYS)] && $::env(ROUTE_ECO_DELAYS)} {
     [$inst findITerm A] disconnect
     $out disconnect
     $out connect $net
+    estimate_net $net
     dict unset ::touched_nets [$link getName]
     if {!$was_touched} {
       dict unset ::touched_nets [$net getName]
@@ -670,6 +693,68 @@ if {[info exists ::env(ROUTE_ECO_DELAYS)] && $::env(ROUTE_ECO_DELAYS)} {
 
 note "clock edits: [llength $hoists] nodes hoisted, $delays leaves delayed by $delay_buffers buffers, $removed buffers removed, [llength $sram_moves] SRAM buffers, [llength $slow_pins] slew buffers"
 
+# The nets whose connections changed and those on cells that are new, moved
+# or resized, and the count of those cells
+proc changed_nets {} {
+  global block before touched_nets
+  set nets [dict create]
+  dict for {name value} $touched_nets {
+    dict set nets $name 1
+  }
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+      lassign [dict get $before $name] master location
+      if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
+        continue
+      }
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] 1
+      }
+    }
+  }
+  return [list $changed $nets]
+}
+
+# Worst hold slack into each SRAM's inputs
+proc sram_hold {} {
+  global block
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [sta_pin $iterm]
+      }
+    }
+    set paths [find_timing_paths -path_delay min -through $inputs]
+    if {[llength $paths] > 0} {
+      note [format "hold into %s: %.1f ps" [$inst getName] [get_property [lindex $paths 0] slack]]
+    }
+  }
+}
+
+# Placement parasitics on every changed net that still has pins
+proc estimate_changed {} {
+  global block
+  lassign [changed_nets] changed nets
+  set estimated 0
+  dict for {name value} $nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [estimate_net $net]} {
+      incr estimated
+    }
+  }
+  return $estimated
+}
+
 # Legalise with every cell of the routed database held in place, except the
 # new ones and those whose master changed
 proc legalise {} {
@@ -697,7 +782,16 @@ proc legalise {} {
 
 legalise
 global_route -end_incremental -congestion_report_file $report_dir/congestion_route_eco.rpt
+note "after the clock edits, before the changed nets are estimated: setup WNS [worst_slack max] ps at SS, hold WNS [worst_slack min] ps at FF or SS"
+# Placement parasitics on every net, which also clears the estimator's list
+# of edited nets (the repairs refuse to start while it holds any, EST-0104),
+# then the extracted ones on the routed nets, then placement parasitics
+# again on the changed nets, whose extracted ones no longer fit their pins
+estimate_parasitics -placement
+read_spef $spef
+note "placement parasitics on [estimate_changed] changed nets, extracted on the others"
 note "after the clock edits: setup WNS [worst_slack max] ps at SS, hold WNS [worst_slack min] ps at FF or SS"
+sram_hold
 report_clock_skew -digits 1
 
 # 4. Repairs on the extracted parasitics. SLVT cells are barred, so that the
@@ -715,7 +809,9 @@ note "after hold repair: setup WNS [worst_slack max] ps, hold WNS [worst_slack m
 legalise
 global_route -end_incremental -congestion_report_file $report_dir/congestion_route_eco_repair.rpt
 connect_supplies
+note "placement parasitics on [estimate_changed] changed nets after legalising"
 note "repaired: setup WNS [worst_slack max] ps at SS, hold WNS [worst_slack min] ps at FF or SS"
+sram_hold
 report_tns -digits 1
 report_tns -min -digits 1
 report_clock_skew -digits 1
@@ -725,27 +821,7 @@ report_checks -path_delay min -group_path_count 3 -digits 1
 
 # 5. Wires of every net whose pins changed or moved go, and the detailed
 # router routes those nets again, keeping every other wire
-set reroute [dict create]
-dict for {name value} $touched_nets {
-  dict set reroute $name 1
-}
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]} {
-    lassign [dict get $before $name] master location
-    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
-      continue
-    }
-  }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set reroute [$net getName] 1
-    }
-  }
-}
+lassign [changed_nets] changed reroute
 set destroyed 0
 dict for {name value} $reroute {
   set net [$block findNet $name]
