@@ -222,8 +222,9 @@ the port window allow; it gives each SRAM a BUFx8 beside its clock pins, fed
 from the net ahead of its former leaf; it puts a BUFx4 beside each register
 clock pin with over 70 ps of slew at SS; and it removes the buffers left
 without a load. Then ``repair_design`` and ``repair_timing -hold`` run on the
-extracted parasitics (a net that the stage creates or changes has none until
-it is routed again and counts only its pins), new cells are legalised, the
+extracted parasitics (in run k1 a net that the stage created or changed had
+none until it was routed again and counted only its pins; see Estimated
+parasitics on the changed nets below), new cells are legalised, the
 changed nets are routed again globally (``global_route -start_incremental``
 and ``-end_incremental``) and in detail, and the fill goes back. Run k1
 (``build/flow/reports/route_eco.rpt``, 12 threads)::
@@ -299,6 +300,52 @@ switch, the stage repeated the draft's figures at global routing
 (``ROUTE_ECO_STOP=grt``), and without it repeated run m1's own route ECO
 (-32.9 ps, -2.04 ns, 409 nets). Routing and extracting it decides whether it
 becomes the default. None of these drafts was routed.
+
+Estimated parasitics on the changed nets
+----------------------------------------
+
+Routing and extraction read run k1's hold 32 ps worse than the stage did
+(+8.2 ps at global routing, -24.1 ps at the next swap's start, -17.7 ps at
+FF in the sign-off of e2). On e2's final database, the worst of them (the
+output buffer's write data into its SRAM, -19.5 ps at FF in the flow's own
+timer) read +18.8 ps once the parasitics of two nets were left out of the
+extracted file: the net from the register tree's trunk to the SRAM's new
+clock buffer (34.0 fF of load extracted, 8.8 fF of pins alone) and that
+buffer's output. The timing graph drops a net's extracted parasitics when
+its pins change, and the stage had no estimator set, so every net that it
+created or changed counted its pins only (its log warned ``EST-0027 no
+estimated parasitics``): the SRAM's clock read early and its write-data
+hold read met.
+
+Since commit 37e286c the stage estimates those nets from placement (Steiner
+trees with the kit's wire values) and keeps the extracted parasitics on the
+others. It estimates every net from placement first, so that the estimator
+is set up, and reads the extracted file over them; after the clock edits
+and again after the repairs it estimates every changed net (every net that
+it touched and every net of a new, moved or resized cell). The repairs
+estimate the nets that they change the same way. The delay trials estimate
+the two nets that each trial changes. Global routing on run e1's swapped
+database (``ROUTE_ECO_STOP=grt``, 6 threads, ``build/eco_r60/log``)::
+
+  after the clock edits, before the changed nets are estimated: setup WNS -33.0 ps at SS, hold WNS -38.3 ps at FF or SS
+  placement parasitics on 25 changed nets, extracted on the others
+  after the clock edits: setup WNS -45.5 ps at SS, hold WNS -27.0 ps at FF or SS
+  hold into gen_lane\[0\].u_lane.u_output_buffer_ram.u_macro: -5.8 ps
+  repair_design: 13 buffers; repair_timing -hold: 241 endpoints, 85 buffers
+  repaired: setup WNS -45.5 ps at SS, hold WNS 8.1 ps at FF or SS
+  hold into gen_lane\[0\].u_lane.u_output_buffer_ram.u_macro: 8.4 ps
+  tns max -6732.5
+  255 cells new, resized or moved; 514 nets to route again
+
+The same edits read 12.5 ps worse in setup than with pins only (TNS -6.73
+ns against -2.04 ns), and hold repair now sees the SRAM's late clock. The
+worst setup path is a sample register to a FIR partial sum, whose last net
+reads 13.4 fF and 19.9 ps of wire. With ``ROUTE_ECO_DELAYS=1`` on the same
+database (``build/eco_r6d/log``), 43 leaves took one buffer each (each now
+moved its registers' capture slack by 49 to 65 ps with the estimated load of their 7 to 16 clock pins), and
+the stage read setup -42.4 ps, TNS -2.87 ns and hold +8.1 ps after 120 hold
+buffers, with 937 nets to route again. Neither was routed by this run; run
+m1's clone routes the first (see Rebuild from a clean checkout).
 
 Second threshold-swap ECO (run e2)
 ----------------------------------

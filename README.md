@@ -129,13 +129,17 @@ not listed in `design.json` but run by `make bench-misses`, and stands in
   of its 35% cap, and each routing ECO costs over an hour of detailed
   routing. Delay buffers at the leaves of the look-ahead candidates (useful skew
   the other way) are in `flow/route_eco.tcl` behind `ROUTE_ECO_DELAYS=1`,
-  off by default and never routed: at global routing on run m1's swapped
-  database they read setup -30.4 ps and TNS -0.32 ns against -32.9 ps and
-  -2.04 ns without them
-  (`runs/first_full_pass.rst`, Clock and repair ECO).
-- Hold misses by 17.7 ps at FF on 72 endpoints, worst the output buffer
-  SRAM's write-data pins: its new clock buffer hangs on a long trunk branch
-  and the SRAM is clocked later than before the ECO.
+  off by default and never routed: at global routing on run e1's swapped
+  database, with the changed nets estimated (below), they read setup -42.4 ps
+  and TNS -2.87 ns against -45.5 ps and -6.73 ns without them
+  (`runs/first_full_pass.rst`, Estimated parasitics on the changed nets).
+- Hold misses by 17.7 ps at FF on 72 endpoints (run e2), worst the output
+  buffer SRAM's write-data pins: the route ECO of run k1 counted only pins on
+  the nets that it changed, so the long trunk branch to the SRAM's new clock
+  buffer read 8.8 fF instead of 34.0 fF and its hold read met. Since commit
+  37e286c the stage estimates those nets from placement; at global routing
+  the same edits then read setup 12.5 ps worse and took 85 hold buffers
+  instead of 196 on run e1's database.
 - Core clock skew is 188.2 ps at SS against 80 ps (own check), and six port
   registers lie 68.9 ps from the mean at SS against 50 ps (sign-off): the
   tree builder balances the gated branches only coarsely, and the ECO's
