@@ -35,7 +35,8 @@
 #      read setup 32 ps and hold 20 ps better than the extracted on this
 #      database, so the unchanged nets keep their extracted ones)
 #   5. legalises, reroutes the changed nets globally, removes the wires of
-#      every net whose pins moved or changed, and routes those in detail
+#      every net whose pins moved or changed and of every net that meets a
+#      pin on a global routing grid line, and routes those in detail
 #
 # Then the fill goes back and the database is written for extraction and the
 # threshold-swap ECO (flow/extract.tcl, flow/eco.tcl).
@@ -822,6 +823,71 @@ report_checks -path_delay min -group_path_count 3 -digits 1
 # 5. Wires of every net whose pins changed or moved go, and the detailed
 # router routes those nets again, keeping every other wire
 lassign [changed_nets] changed reroute
+
+# The wires of every net that meets one of its pins on a line of the global
+# routing grid go too. The detailed router's workers are cut along those
+# lines, and a worker that repairs such a net finds the pin through the
+# wire on its edge while the pin's access points lie in the next worker,
+# and stops with DRT-1231 (run m1: the D pin of a tap word register, whose
+# untouched wire met it at x = 60.990 um, gcell line 107, with its access
+# point at 61.101 um). Routed again from the start, the net reaches the pin
+# at an access point.
+proc grid_line_nets {} {
+  global block
+  set grid [$block getGCellGrid]
+  set xs [dict create]
+  set ys [dict create]
+  foreach x [$grid getGridX] {
+    dict set xs $x 1
+  }
+  foreach y [$grid getGridY] {
+    dict set ys $y 1
+  }
+  set found {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} {
+      continue
+    }
+    set boxes {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set hit 0
+    while {!$hit} {
+      set op [$decoder next]
+      if {$op == $odb::dbWireDecoder_END_DECODE} {
+        break
+      }
+      if {$op != $odb::dbWireDecoder_POINT && $op != $odb::dbWireDecoder_POINT_EXT} {
+        continue
+      }
+      lassign [$decoder getPoint] x y
+      if {![dict exists $xs $x] && ![dict exists $ys $y]} {
+        continue
+      }
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+          set hit 1
+          break
+        }
+      }
+    }
+    if {$hit} {
+      lappend found [$net getName]
+    }
+  }
+  return $found
+}
+set grid_nets [grid_line_nets]
+foreach name $grid_nets {
+  dict set reroute $name 1
+}
+note "[llength $grid_nets] nets meet a pin on a global routing grid line and are routed again"
 set destroyed 0
 dict for {name value} $reroute {
   set net [$block findNet $name]
