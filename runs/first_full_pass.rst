@@ -642,14 +642,36 @@ Global routing read setup 7.2 ps worse than g1, the swap ended 1.0 ps worse
 than e1, and the route ECO's edits read within 0.1 ps of k1 at global route.
 The route ECO's detailed routing then failed on a pin that the ECO did not
 touch: the flip-flop kept its place and its D net kept its wires (read on
-the stage's database at global routing), and a hold buffer stands two sites
-to its left. In the router's public source, DRT-1231 is raised when none of
-a pin's access points falls inside the routing box of the worker that
-reroutes its net; the pin access pass before routing reported no pin
-without access. Run k1 routed the same ECO on the earlier build, whose tree
-stage ran at 8 threads, without it. So ``make signoff`` has still not reached its verdict from a clean
-checkout: the second threshold swap, the GDS, the views, the own checks and
-the whole sign-off did not run in that clone.
+the stage's database at global routing). In the router's public source,
+DRT-1231 is raised when none of a pin's access points falls inside the
+routing box of the worker that repairs its net, and a worker finds the pin
+through the net's wires inside its box. The pin access pass before routing
+reported no pin without access, and running it again on the routed database
+and on the ECO's database gave the pin the same preferred access point, at
+x = 61.101 um. The net's wire from the full detailed route meets the pin
+with a via at x = 60.990 um, exactly on gcell line 107 of the global routing
+grid (570 nm a gcell). The likely mechanism, not traced inside the router, is
+that a worker whose box ends on that line sees the wire and the pin but not
+the access point.
+Run k1 routed the ECO of the earlier build, whose wires differ, without it.
+
+Two more runs of ``make signoff`` in the same clone followed:
+
+* At commit 37e286c (the changed nets estimated from placement), from 18:08:
+  the route ECO read setup -43.7 ps, TNS -6.54 ns and hold +8.1 ps at global
+  routing, with 28 hold buffers and 469 nets to route again; its detailed
+  routing (1,849 and 511 violations after the first two passes) stopped with
+  the same DRT-1231 on the same pin at 19:09.
+* At commit 87eb58a, from 19:32: the route ECO also removes the wires of every
+  net that meets one of its pins on a line of the global routing grid (334
+  nets on m1's database at global routing, the failing one among them), so
+  that the router routes them again from an access point. This is a guard
+  against the mechanism above, judged only by whether this run gets past
+  the failing pass.
+
+So ``make signoff`` has still not reached its verdict from a clean
+checkout in this clone; the runs above did not get past the route ECO's
+detailed routing.
 
 What failed or went unchecked
 -----------------------------

@@ -151,11 +151,13 @@ not listed in `design.json` but run by `make bench-misses`, and stands in
   accesses (`make bench-misses`, listed in `signoff/pending`).
 - `make signoff` has not yet reached its verdict from a clean checkout. Run m1
   ran it in a fresh clone of commit 3d08f17 through the threshold swap on the
-  routed database (4 h 21 min at 14 threads). Run again at commit 0373057,
-  the route ECO's detailed routing failed in its third pass with DRT-1231
-  (a flip-flop D pin that the ECO did not touch has no access point inside
-  the router's worker box), so the second swap, the GDS, the views, the own
-  checks and the whole sign-off did not run there. Its databases from scan
+  routed database (4 h 21 min at 14 threads). Run again at commits 0373057
+  and 37e286c, the route ECO's detailed routing failed in its third pass
+  with DRT-1231 both times, on a flip-flop D pin that the ECO did not touch
+  and whose wire meets it exactly on a global routing grid line; since
+  commit 87eb58a the stage routes such nets again from the start. The
+  second swap, the GDS, the views, the own checks and the whole sign-off
+  have not run there. Its databases from scan
   insertion to the tree stage are byte-identical to those of the runs above,
   so those stages match the committed constraints
   (`runs/first_full_pass.rst`, run m1).
