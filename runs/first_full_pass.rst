@@ -667,11 +667,34 @@ Two more runs of ``make signoff`` in the same clone followed:
   nets on m1's database at global routing, the failing one among them), so
   that the router routes them again from an access point. This is a guard
   against the mechanism above, judged only by whether this run gets past
-  the failing pass.
+  the failing pass. It did:
 
-So ``make signoff`` has still not reached its verdict from a clean
-checkout in this clone; the runs above did not get past the route ECO's
-detailed routing.
+  .. list-table::
+     :header-rows: 1
+
+     * - Stage
+       - Ended
+       - Result
+     * - clock and repair ECO, global routing
+       - 19:38
+       - 11 clock nodes hoisted, 4 SRAM buffers, 2 slew buffers; setup -43.7
+         ps, TNS -6.54 ns, hold +8.1 ps with 28 hold buffers; output buffer
+         SRAM hold +8.1 ps; 229 cells new, resized or moved, 803 nets to
+         route again (469 changed, 334 on grid lines)
+     * - its detailed routing
+       - 20:42
+       - 0 violations after 5 passes (2,947, 553, 506, 3, 0), 1 h 00 min,
+         816,865 um of wire, 1,365,055 vias, 47.7 GB peak
+     * - extraction and second threshold swap
+       - 20:50
+       - start: setup -41.8 ps, hold -14.4 ps (k1 into e2: -40.9 and -24.1
+         ps); after 5 setup rounds (992 cells RVT to LVT, 78 LVT to SLVT,
+         SLVT 34.90%) setup still -41.8 ps, the worst path a tag-bank
+         register into a look-ahead candidate; hold -14.4 ps (a soft-tag
+         register, with the test controls free) after 5 cells slowed
+     * - GDS, views
+       - 21:00
+       - written
 
 What failed or went unchecked
 -----------------------------
