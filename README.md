@@ -149,18 +149,21 @@ not listed in `design.json` but run by `make bench-misses`, and stands in
   metal to pins) and no antenna rules.
 - The APB bridge takes 4 wait states instead of 3 on back-to-back core-side
   accesses (`make bench-misses`, listed in `signoff/pending`).
-- `make signoff` has not yet reached its verdict from a clean checkout. Run m1
-  ran it in a fresh clone of commit 3d08f17 through the threshold swap on the
-  routed database (4 h 21 min at 14 threads). Run again at commits 0373057
-  and 37e286c, the route ECO's detailed routing failed in its third pass
-  with DRT-1231 both times, on a flip-flop D pin that the ECO did not touch
-  and whose wire meets it exactly on a global routing grid line; since
-  commit 87eb58a the stage routes such nets again from the start. The
-  second swap, the GDS, the views, the own checks and the whole sign-off
-  have not run there. Its databases from scan
-  insertion to the tree stage are byte-identical to those of the runs above,
-  so those stages match the committed constraints
-  (`runs/first_full_pass.rst`, run m1).
+- From a clean checkout (run m1, a fresh clone with an empty build folder,
+  14 threads), the flow was rebuilt to the swapped routed database at commit
+  3d08f17; the route ECO's detailed routing then failed twice with DRT-1231
+  (commits 0373057 and 37e286c) on a flip-flop D pin that the ECO did not
+  touch and whose wire meets it exactly on a global routing grid line. At
+  commit 87eb58a the stage routes such nets again from the start, its
+  detailed routing ended with 0 violations, and the second swap, the GDS,
+  the views and the own checks ran. The whole sign-off ran on the clone's
+  final files by hand, alongside the own checks, and ended `SIGNOFF OPEN` (25 passed; slack,
+  clocks and electrical open on their pending rows). It reads
+  setup -41.8 ps at SS (488 endpoints, -5.98 ns), hold -14.9 ps at FF (74
+  endpoints), slew over 0.32 ns on 26 to 36 pins at every corner, 5 port
+  registers over 50 ps at SS, and core skew 198.2 ps at SS (own check).
+  Those figures stand in `signoff/pending`; the table above still gives run
+  e2's (`runs/first_full_pass.rst`, run m1).
 - The bench cannot show sample acceptance from the fourth clock edge after a
   core reset, or the miss and bank-choice timing, with one lane.
 - `rtl/lane_derotator.sv` and `rtl/lane_rotate_back.sv` repeat the same rotate
