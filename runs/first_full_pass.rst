@@ -696,13 +696,15 @@ Two more runs of ``make signoff`` in the same clone followed:
        - 21:00
        - written
      * - own checks
-       - 22:10
+       - 22:20
        - ``bench-misses`` fails on ``back_to_back`` (listed); ``xcheck``
          passes; ``check-layout`` passes SLVT (34.9%), utilization (53.6%)
          and grid, and fails core skew: 198.2 ps at SS, 127.8 ps at FF,
          154.2 ps at TT (listed); ``scan-sim`` passes on the final netlist;
          ``power-compare`` reads 78.41 mW of cell power on the virus run
-         against 64.93 mW on the workload run
+         against 64.93 mW on the workload run; ``ir-maps`` ran (its
+         figures were not read before landing); the own-check step ended
+         with only the two listed misses
      * - whole sign-off
        - 22:20
        - ``SIGNOFF OPEN``: 25 passed; open: slack, clocks, electrical (on
@@ -713,7 +715,7 @@ Two more runs of ``make signoff`` in the same clone followed:
   build/signoff_m1``) was started by hand at 21:17 on the clone's final
   files, alongside the own checks of ``make signoff``, so that it ended
   inside the session; ``make signoff`` would run the same command after its
-  own checks and was stopped there. Against run e2 the sign-off reads setup
+  own checks; it started at 22:20 and was stopped at landing. Against run e2 the sign-off reads setup
   4.7 ps worse (-41.8 ps, 488 endpoints, -5.98 ns), hold 2.8 ps better
   (-14.9 ps at FF on 74 endpoints, the output buffer's write data no longer
   the worst), slew worse (26 to 36 pins over 0.32 ns at every corner against
