@@ -39,7 +39,7 @@ endef
 
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan pdn scan global-place place cts grt route swap reroute eco ci ci-flow ci-signoff signoff clean-flow FORCE
+.PHONY: synth floorplan pdn scan global-place place cts grt route swap reroute swap2 repair eco ci ci-flow ci-signoff signoff clean-flow FORCE
 
 # Power grid stage: 2_floorplan.odb to 3_pdn.odb
 include flow/power.mk
@@ -60,6 +60,8 @@ grt: $(FLOW_BUILD)/6_2_grt.odb
 route: $(FLOW_BUILD)/6_3_route.odb
 swap: $(FLOW_BUILD)/6_4_swap.odb
 reroute: $(FLOW_BUILD)/6_5_reroute.odb
+swap2: $(FLOW_BUILD)/6_6_swap.odb
+repair: $(FLOW_BUILD)/6_7_repair.odb
 eco: $(FLOW_BUILD)/6_final.odb
 
 $(STAMPS)/synth.md5: $(RTL) design.json flow/config.mk constraints/func.sdc FORCE
@@ -117,8 +119,10 @@ $(FLOW_BUILD)/6_3_route.odb: $(STAMPS)/route.md5
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/6_3_route.log
 
 # Threshold swaps on the routed database, which move no wire (flow/eco.tcl)
-# in two rounds: on the routed database, and after the clock and repair ECO
-# has routed its changes (flow/route_eco.tcl)
+# in three rounds: on the routed database, after the clock and repair ECO
+# has routed its changes (flow/route_eco.tcl), and after that ECO's
+# repair-only second pass, which repairs on the extracted parasitics what the
+# first pass's estimates missed
 $(STAMPS)/swap.md5: $(FLOW_BUILD)/6_3_route.odb flow/extract.tcl flow/eco.tcl flow/test_controls.tcl $(STAGE_SCRIPTS) FORCE
 	$(call update_stamp,$(FLOW_BUILD)/6_3_route.odb flow/extract.tcl flow/eco.tcl flow/test_controls.tcl $(STAGE_SCRIPTS))
 
@@ -132,12 +136,25 @@ $(STAMPS)/reroute.md5: $(FLOW_BUILD)/6_4_swap.odb flow/route_eco.tcl flow/test_c
 $(FLOW_BUILD)/6_5_reroute.odb: $(STAMPS)/reroute.md5
 	ROUTE_ECO_INPUT=$(FLOW_BUILD)/6_4_swap.odb ROUTE_ECO_OUTPUT=$@ $(OPENROAD) flow/route_eco.tcl 2>&1 | tee $(LOGS)/6_5_reroute.log
 
-$(STAMPS)/eco.md5: $(FLOW_BUILD)/6_5_reroute.odb flow/extract.tcl flow/eco.tcl flow/test_controls.tcl $(STAGE_SCRIPTS) FORCE
+$(STAMPS)/swap2.md5: $(FLOW_BUILD)/6_5_reroute.odb flow/extract.tcl flow/eco.tcl flow/test_controls.tcl $(STAGE_SCRIPTS) FORCE
 	$(call update_stamp,$(FLOW_BUILD)/6_5_reroute.odb flow/extract.tcl flow/eco.tcl flow/test_controls.tcl $(STAGE_SCRIPTS))
 
-$(FLOW_BUILD)/6_final.odb: $(STAMPS)/eco.md5
+$(FLOW_BUILD)/6_6_swap.odb: $(STAMPS)/swap2.md5
 	ECO_INPUT=$(FLOW_BUILD)/6_5_reroute.odb $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/6_6_extract.log
-	ECO_INPUT=$(FLOW_BUILD)/6_5_reroute.odb ECO_OUTPUT=$@ $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/6_6_eco.log
+	ECO_INPUT=$(FLOW_BUILD)/6_5_reroute.odb ECO_OUTPUT=$@ $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/6_6_swap.log
+
+$(STAMPS)/repair.md5: $(FLOW_BUILD)/6_6_swap.odb flow/route_eco.tcl flow/test_controls.tcl $(STAGE_SCRIPTS) FORCE
+	$(call update_stamp,$(FLOW_BUILD)/6_6_swap.odb flow/route_eco.tcl flow/test_controls.tcl $(STAGE_SCRIPTS))
+
+$(FLOW_BUILD)/6_7_repair.odb: $(STAMPS)/repair.md5
+	ROUTE_ECO_REPAIR_ONLY=1 ROUTE_ECO_INPUT=$(FLOW_BUILD)/6_6_swap.odb ROUTE_ECO_OUTPUT=$@ $(OPENROAD) flow/route_eco.tcl 2>&1 | tee $(LOGS)/6_7_repair.log
+
+$(STAMPS)/eco.md5: $(FLOW_BUILD)/6_7_repair.odb flow/extract.tcl flow/eco.tcl flow/test_controls.tcl $(STAGE_SCRIPTS) FORCE
+	$(call update_stamp,$(FLOW_BUILD)/6_7_repair.odb flow/extract.tcl flow/eco.tcl flow/test_controls.tcl $(STAGE_SCRIPTS))
+
+$(FLOW_BUILD)/6_final.odb: $(STAMPS)/eco.md5
+	ECO_INPUT=$(FLOW_BUILD)/6_7_repair.odb $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/6_8_extract.log
+	ECO_INPUT=$(FLOW_BUILD)/6_7_repair.odb ECO_OUTPUT=$@ $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/6_8_eco.log
 
 # Continuous integration: the sign-off's function checks, the flow through
 # global placement, the early sign-off on the placed database and the

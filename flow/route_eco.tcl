@@ -40,6 +40,11 @@
 #
 # Then the fill goes back and the database is written for extraction and the
 # threshold-swap ECO (flow/extract.tcl, flow/eco.tcl).
+#
+# The stage runs twice. Its second pass (ROUTE_ECO_REPAIR_ONLY=1, make
+# repair) starts from the first pass's extracted and swapped database, makes
+# no clock edit, splits the nets whose extracted slew is over the limit
+# (step 3c), and runs steps 4 and 5 on extracted parasitics.
 
 source flow/setup.tcl
 set input [expr {[info exists ::env(ROUTE_ECO_INPUT)] ? $::env(ROUTE_ECO_INPUT) : "$build_dir/6_3_route.odb"}]
@@ -446,6 +451,24 @@ foreach pin [all_registers -clock_pins] {
   lappend slow_pins [list $iterm $value]
 }
 
+# Repair-only pass (ROUTE_ECO_REPAIR_ONLY=1): the stage runs a second time on
+# the database that its first pass and the threshold swap after it left,
+# where every net, the edited clock nets too, reads parasitics extracted from
+# its routed wires. Steps 1 to 3 and 3b are skipped; steps 4 and 5 repair
+# what the first pass's estimates missed (run m1: the first pass estimated
+# hold at +8.1 ps, and the extracted database read -14.4 ps at FF, where the
+# SRAM buffers had loaded the trunk nets that clock the output registers;
+# repair_design's own new net net58735, 66 loads, read under its slew limit
+# estimated and 0.340 ns at SS and 0.366 ns at FF in the sign-off).
+set repair_only [expr {[info exists ::env(ROUTE_ECO_REPAIR_ONLY)] && $::env(ROUTE_ECO_REPAIR_ONLY)}]
+if {$repair_only} {
+  note "repair-only pass: [llength $hoists] planned hoists, [llength $sram_moves] SRAM moves and [llength $slow_pins] slow clock pins left as they are"
+  set hoists {}
+  set sram_moves {}
+  set slow_pins {}
+  set sram_nets [dict create]
+}
+
 note "before the ECO, extracted parasitics: setup WNS [worst_slack max] ps at SS, hold WNS [worst_slack min] ps at FF or SS"
 
 # From here on the global router tracks every changed net. The fill goes,
@@ -552,7 +575,7 @@ foreach pass {1 2 3} {
 # swapped database of run m1 (runs/first_full_pass.rst, Clock and repair ECO).
 set delays 0
 set delay_buffers 0
-if {[info exists ::env(ROUTE_ECO_DELAYS)] && $::env(ROUTE_ECO_DELAYS)} {
+if {!$repair_only && [info exists ::env(ROUTE_ECO_DELAYS)] && $::env(ROUTE_ECO_DELAYS)} {
   # Delay buffers at leaves whose registers capture a setup miss at
   # SS while they launch with slack to spare. One leaf at a time, worst capture
   # first: a buffer goes in, the timer reads the leaf's registers again, and
@@ -693,6 +716,86 @@ if {[info exists ::env(ROUTE_ECO_DELAYS)] && $::env(ROUTE_ECO_DELAYS)} {
 }
 
 note "clock edits: [llength $hoists] nodes hoisted, $delays leaves delayed by $delay_buffers buffers, $removed buffers removed, [llength $sram_moves] SRAM buffers, [llength $slow_pins] slew buffers"
+
+# 3c. Repair-only pass: nets with a load over the slew limit on the
+# extracted parasitics, at either corner. repair_design judges a net by its
+# own Steiner estimate, which put net58735 (66 pins, 55.6 um across) under
+# the limit in the first pass and again in a trial of this pass at global
+# route, while its extracted slew read 0.340 ns at SS and 0.328 ns at FF in
+# this stage's timer. Such a net gets a buffer for the half of its loads
+# farthest from its driver, at their centroid; legalising places it.
+set slew_split_buffer BUFx12_ASAP7_75t_R
+proc slew_violator_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins [dict create]
+  foreach line [split $text "\n"] {
+    if {![string match "*VIOLATED*" $line]} {
+      continue
+    }
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)\s*$} $line -> name]} {
+      error "route_eco: unparsed slew report line: $line"
+    }
+    dict set pins $name 1
+  }
+  return [dict keys $pins]
+}
+set slew_splits 0
+if {$repair_only} {
+  set split_nets [dict create]
+  foreach name [slew_violator_pins] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      error "route_eco: no timing pin for the slew violator $name"
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    dict set split_nets [$net getName] $net
+  }
+  set master [$db findMaster $slew_split_buffer]
+  dict for {name net} $split_nets {
+    set driver [driver_of $net]
+    if {$driver eq "" || [$net getSigType] eq "CLOCK"} {
+      error "route_eco: slew violators on $name, which has no output driver or is a clock net"
+    }
+    lassign [$driver getAvgXY] found dx dy
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm $x $y]
+    }
+    set loads [lsort -real -index 0 $loads]
+    set far [lrange $loads [expr {[llength $loads] / 2}] end]
+    set sx 0
+    set sy 0
+    foreach load $far {
+      set sx [expr {$sx + [lindex $load 2]}]
+      set sy [expr {$sy + [lindex $load 3]}]
+    }
+    set x [expr {$sx / [llength $far]}]
+    set y [expr {$sy / [llength $far]}]
+    set inst [odb::dbInst_create $block $master "slewbuf_$slew_splits"]
+    set new_net [odb::dbNet_create $block "slewbuf_${slew_splits}_net"]
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $new_net
+    foreach load $far {
+      set iterm [lindex $load 1]
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+    $inst setLocation [expr {round($x) - [$master getWidth] / 2}] [expr {round($y) - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    touch $net
+    touch $new_net
+    note [format "slew split %s: %d of %d loads behind slewbuf_%d at (%.2f, %.2f) um" \
+      $name [llength $far] [llength $loads] $slew_splits [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    incr slew_splits
+  }
+  note "slew splits: $slew_splits nets"
+}
 
 # The nets whose connections changed and those on cells that are new, moved
 # or resized, and the count of those cells

@@ -74,7 +74,9 @@ in `$FLOW_HOME`, Yosys with read_slang, OpenROAD, Verilator and Icarus Verilog.
     make cts grt route   # clock tree, global routing, fill and detailed routing
     make swap            # threshold swaps for setup and hold on the routed database (no wire moves)
     make reroute         # clock and repair ECO on the swapped database, changed nets routed again
-    make eco             # extraction and a second round of threshold swaps: the final database
+    make swap2           # extraction and a second round of threshold swaps
+    make repair          # the same ECO's repair-only pass on extracted parasitics, changed nets routed again
+    make eco             # extraction and a third round of threshold swaps: the final database
     make gds views       # GDS, LEF, netlists, SDC, SPEF and a Liberty model per corner
     make signoff         # everything above, the own checks and the whole sign-off
     make check-layout    # SLVT share, utilization, grid against the floorplan, skew at SS, FF and TT
