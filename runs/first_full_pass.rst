@@ -722,24 +722,52 @@ Two more runs of ``make signoff`` in the same clone followed:
   15 at FF), and the port registers' spread a little better (5 over 50 ps at
   SS, 65.9 ps worst). The estimated parasitics gave the hold repair a truer
   picture of the SRAM's clock but left fewer hold buffers (28) and a slower
-  setup; the slew misses were not traced.
+  setup. Every slew miss lies on one net, ``net58735`` (below).
+
+* At commit 95519a0 (later than 87eb58a in documents only), from 23:19 UTC
+  on 2026-12-25: every stage's stamp was unchanged, so ``make signoff`` ran
+  only its own checks and then the whole sign-off, and ended at 00:11 UTC on
+  2026-12-26 with exit status 0. The own checks failed only on their two
+  listed misses (``bench-misses``; ``check-layout``, core skew 198.2, 127.8
+  and 154.2 ps at SS, FF and TT), and ``signoff run signoff/bichir_dfe.toml
+  -j 14`` ended ``SIGNOFF OPEN bichir_dfe (not signed off): 25 passed; open:
+  slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt,
+  levels, faults``. Its 97 figures equal those of the hand run above, apart
+  from the RTL simulation time. This is the verdict of ``make signoff`` itself
+  from a clean checkout. The clone has no locked limits beside it, so its
+  ``lock`` check compared nothing; in the project's own checkout ``make ci``
+  runs that check against them.
+
+The slew misses of run m1 (26 pins at SS, 27 at TT, 36 at FF in the
+sign-off) are all loads of ``net58735``: 65 loads over 55.6 um, driven by a
+BUFx24 that the route ECO's ``repair_design`` had inserted (``wire58751``).
+In the flow's timer, on the extracted parasitics, its far loads read 0.340
+ns at SS and 0.328 ns at FF. ``repair_design`` judges a net by its own
+Steiner estimate. In the route ECO it created the net and left it under the
+limit by that estimate. In a trial of the repair pass below on m1's final
+database, stopped at global routing, it reported 2 slew violations and 2
+nets repaired with no buffer inserted and no cell resized, and the check
+after it listed no violator, since the nets that it had touched then read
+placement estimates.
 
 What failed or went unchecked
 -----------------------------
 
-* Setup misses at SS by 37.1 ps (412 endpoints, -4.43 ns); hold misses at FF
-  by 17.7 ps on 72 endpoints, the worst the output buffer's write-data pins.
-* Core clock skew misses 80 ps at every corner (188.2 ps at SS); six port
-  registers lie 68.9 ps from the mean at SS against 50 ps.
-* Slew misses 0.32 ns on 15 pins at FF.
+Figures of run m1 at commit 87eb58a, from ``make signoff`` in a clean clone
+(above).
+
+* Setup misses at SS by 41.8 ps (488 endpoints, -5.98 ns); hold misses at FF
+  by 14.9 ps on 74 endpoints, the worst an output ``held_context`` register
+  into a ``soft_tag`` register behind a trunk that the SRAM clock buffers
+  loaded.
+* Core clock skew misses 80 ps at every corner (198.2 ps at SS); five port
+  registers lie up to 65.9 ps from the mean at SS against 50 ps.
+* Slew misses 0.32 ns on 26 to 36 pins, all on ``net58735``.
 * DRC ran on sampled windows only (74 of 368); the kit has no LVS deck and no
   antenna rules, so LVS is a connectivity trace and antennas are unjudged.
 * The SRAMs have typical timing and power views only, so their paths, power
   and IR share are estimates.
-* ``make signoff`` has not yet reached its verdict from a clean checkout. Run
-  m1 (above) ran it from a fresh clone through the threshold-swap ECO on the
-  routed database; the route ECO's detailed routing then failed with
-  DRT-1231 on a flip-flop's D pin that the ECO did not touch.
+* The clone's sign-off compared no locked limits (none lie beside it).
 * ``flow/route_eco.tcl`` repeats the fill list of ``flow/detail_route.tcl`` and
   a slack procedure of ``flow/eco.tcl``; moving them into ``flow/setup.tcl``
   would change every stage's inputs and rerun the flow from synthesis, so

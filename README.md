@@ -17,10 +17,12 @@ tree, global and detailed routing (0 violations), a threshold-swap ECO and the
 GDS (run e1). A clock and repair ECO on the routed database then rebalanced
 the clock tree where it cost setup and port timing, buffered the SRAM clock
 pins, repaired slew and hold, and rerouted the changed nets (run k1), and a
-second threshold swap followed (run e2, the final database). The whole
-sign-off ran on it (`runs/first_full_pass.rst`). Setup at SS (-37.1 ps), hold
-at FF (-17.7 ps), slew at FF, the port registers' clock spread and core clock
-skew still miss. The RTL is frozen (see below). The open items are in
+second threshold swap followed (run e2). Run m1 rebuilt all of it with
+`make signoff` from a clean checkout, and that command ended with the verdict
+`SIGNOFF OPEN`: 25 checks pass, and setup at SS (-41.8 ps), hold at FF
+(-14.9 ps), slew on one net, the port registers' clock spread and core clock
+skew still miss (`runs/first_full_pass.rst`, Rebuild from a clean checkout
+(run m1)). The RTL is frozen (see below). The open items are in
 `signoff/pending` and below.
 
 ![Layout of run e2](runs/layout.png)
@@ -29,26 +31,26 @@ skew still miss. The RTL is frozen (see below). The open items are in
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.0 GHz, WNS >= 0 | -37.1 ps WNS, -4.43 ns TNS, 412 endpoints (sign-off); -72.6 ps and -22.9 ns before the clock and repair ECO | e2, e1 |
-| Hold, SS and FF | 8 ps uncertainty, slack >= 0 | -17.7 ps at FF on 72 endpoints, worst the flop-to-SRAM write-data pins of the output buffer (sign-off); +4.7 ps at SS | e2 |
+| Core clock, SS 0.63 V 100 C | 1.0 GHz, WNS >= 0 | -41.8 ps WNS, -5.98 ns TNS, 488 endpoints (sign-off); -73.6 ps and -23.3 ns before the clock and repair ECO | m1 |
+| Hold, SS and FF | 8 ps uncertainty, slack >= 0 | -14.9 ps at FF on 74 endpoints, worst an output `held_context` register into a `soft_tag` register (sign-off); +15.6 ps at SS | m1 |
 | Decision loop | 700 ps at SS | 579 ps register to register (look-ahead form), ideal clocks | p2 |
 | APB clock | 200 MHz | +1,976 ps worst pclk setup slack at global route | g1 |
 | Scan shift | 100 MHz | shift SDC judged by the early sign-off only | p2 |
 | Throughput | 0.99 symbols per lane cycle or more | 1.0000 (bench `+test=workload`) | bench |
-| Full scan | 16 chains balanced within one flop | 16 chains of 510 flip-flops, one lockup latch; `make scan-sim` shifts all 16 on the final netlist | e2 |
-| Outline | 3:2, west to east, 52% utilization | 228.0 x 153.6 um die, 53.6% after the ECO; frozen outline 221.346 x 147.690 um core | e2 |
-| Pin edges, layers | samples north, soft south, txi and APB west, txo east; signals M1 to M7 | floorplan check passes; routed on M2 to M7, 0 violations, 815,308 um of wire | p2, k1 |
-| SLVT share | at most 35% of cells | 34.9% (51,488 of 147,532) | e2, `make check-layout` |
-| Static IR drop | 3% of 0.7 V per rail at 1.25 x virus power (21 mV), 16.8 mV at placement | sign-off VDD 9.34 mV (1.33%), VSS 9.95 mV (1.42%) at 1.0 x virus power against 2.4%; own maps at 1.25 x: VDD 11.67 mV, VSS 12.42 mV | e2, `runs/first_full_pass.rst` |
-| Clock skew | 80 ps in the core domain | 188.2 ps at SS, 117.4 ps at FF, 143.3 ps at TT (extracted parasitics); clock-pin slew 50.4 ps at TT against 60 (sign-off) | e2, `make check-layout` |
-| Virus against workload | virus power above workload power | 38.00 mW against 30.42 mW of cell switching power; sign-off power 90.3 mW on the virus run | e2, `make power-compare` |
-| Coverage | 90% of lines and branches | 99.1% of lines, 98.9% of branches; mutants 28 of 30 and 16 of 20 | e2 (whole sign-off) |
-| DRC, LVS, routing | clean | 0 DRC violations in 74 sampled windows, LVS connectivity trace passes, 0 router violations | e2 (whole sign-off) |
+| Full scan | 16 chains balanced within one flop | 16 chains of 510 flip-flops, one lockup latch; `make scan-sim` shifts all 16 on the final netlist | m1 |
+| Outline | 3:2, west to east, 52% utilization | 228.0 x 153.6 um die, 53.6% after the ECOs; frozen outline 221.346 x 147.690 um core | m1 |
+| Pin edges, layers | samples north, soft south, txi and APB west, txo east; signals M1 to M7 | floorplan check passes; routed on M2 to M7, 0 violations, 816,866 um of wire | p2, m1 |
+| SLVT share | at most 35% of cells | 34.9% (51,514 of 147,616) | m1, `make check-layout` |
+| Static IR drop | 3% of 0.7 V per rail at 1.25 x virus power (21 mV), 16.8 mV at placement | sign-off VDD 9.38 mV (1.34%), VSS 10.07 mV (1.44%) at 1.0 x virus power against 2.4%; own maps at 1.25 x: VDD 11.73 mV, VSS 12.59 mV | m1, `make ir-maps` |
+| Clock skew | 80 ps in the core domain | 198.2 ps at SS, 127.8 ps at FF, 154.2 ps at TT (extracted parasitics); clock-pin slew 51.8 ps against 60 (sign-off) | m1, `make check-layout` |
+| Virus against workload | virus power above workload power | 38.07 mW against 30.45 mW of cell switching power; sign-off power 90.5 mW on the virus run | m1, `make power-compare` |
+| Coverage | 90% of lines and branches | 99.1% of lines, 98.9% of branches; mutants 28 of 30 and 16 of 20 | m1 (whole sign-off) |
+| DRC, LVS, routing | clean | 0 DRC violations in 74 sampled windows, LVS connectivity trace passes, 0 router violations | m1 (whole sign-off) |
 
 Runs c1 and g1 came from commit 58b39c4, r2 from 7b4e2a6, e1 from b816082,
-and k1 and e2 (clock and repair ECO, second swap, GDS, own checks and the
-whole sign-off) from the revision that adds `flow/route_eco.tcl`, the one that
-carries this table.
+and k1 and e2 from the revision that adds `flow/route_eco.tcl`. Run m1's
+build is that of commit 87eb58a in a clean clone, and its verdict came from
+`make signoff` at commit 95519a0, which changed documents only.
 Runs are listed in `runs/README.rst`, and the first full pass is recorded in
 `runs/first_full_pass.rst`. Figures that rest on the SRAMs' typical-only
 Liberty are estimates.
@@ -123,49 +125,39 @@ not listed in `design.json` but run by `make bench-misses`, and stands in
 
 ## Open items
 
-- The whole sign-off on run e2 ended `SIGNOFF OPEN`: 25 checks passed, and
-  `slack`, `clocks` and `electrical` are open under their rows in
-  `signoff/pending` (`runs/first_full_pass.rst`, Whole sign-off (run e2)).
-- Setup misses at SS by 37.1 ps over 412 endpoints (-4.43 ns) after the clock
-  and repair ECO and the second threshold swap. The SLVT share is at 34.9%
-  of its 35% cap, and each routing ECO costs over an hour of detailed
-  routing. Delay buffers at the leaves of the look-ahead candidates (useful skew
-  the other way) are in `flow/route_eco.tcl` behind `ROUTE_ECO_DELAYS=1`,
-  off by default and never routed: at global routing on run e1's swapped
-  database, with the changed nets estimated (below), they read setup -42.4 ps
-  and TNS -2.87 ns against -45.5 ps and -6.73 ns without them
-  (`runs/first_full_pass.rst`, Estimated parasitics on the changed nets).
-- Hold misses by 17.7 ps at FF on 72 endpoints (run e2), worst the output
-  buffer SRAM's write-data pins: the route ECO of run k1 counted only pins on
-  the nets that it changed, so the long trunk branch to the SRAM's new clock
-  buffer read 8.8 fF instead of 34.0 fF and its hold read met. Since commit
-  37e286c the stage estimates those nets from placement; at global routing
-  the same edits then read setup 12.5 ps worse and took 85 hold buffers
-  instead of 196 on run e1's database.
-- Core clock skew is 188.2 ps at SS against 80 ps (own check), and six port
-  registers lie 68.9 ps from the mean at SS against 50 ps (sign-off): the
-  tree builder balances the gated branches only coarsely, and the ECO's
+- `make signoff` from a clean checkout (run m1: a fresh clone with an empty
+  build folder, 14 threads, built at commit 87eb58a, verdict at 95519a0)
+  ended `SIGNOFF OPEN`: 25 checks passed, and `slack`, `clocks` and
+  `electrical` are open under their rows in `signoff/pending`. On the way the
+  route ECO's detailed routing failed twice with DRT-1231 on a flip-flop D
+  pin that the ECO did not touch and whose wire met it exactly on a global
+  routing grid line; since commit 87eb58a the stage routes such nets again
+  from the start (`runs/first_full_pass.rst`, run m1).
+- Setup misses at SS by 41.8 ps over 488 endpoints (-5.98 ns) after the
+  clock and repair ECO and the second threshold swap; the worst path runs
+  from a tag-bank register into a look-ahead candidate. The SLVT share is at
+  34.9% of its 35% cap, and each routing ECO costs an hour of detailed
+  routing. Delay buffers at the leaves of the look-ahead candidates (useful
+  skew the other way) are in `flow/route_eco.tcl` behind
+  `ROUTE_ECO_DELAYS=1`, off by default and never routed: at global routing
+  on run e1's swapped database they read setup -42.4 ps and TNS -2.87 ns
+  against -45.5 ps and -6.73 ns without them (`runs/first_full_pass.rst`,
+  Estimated parasitics on the changed nets).
+- Hold misses by 14.9 ps at FF on 74 endpoints (run m1), worst an output
+  `held_context` register into a `soft_tag` register: the route ECO
+  estimated the trunk nets that its SRAM clock buffers loaded from placement
+  and read hold +8.1 ps; extracted after routing they read -14.4 ps.
+- Core clock skew is 198.2 ps at SS against 80 ps (own check), and five port
+  registers lie up to 65.9 ps from the mean at SS against 50 ps (sign-off):
+  the tree builder balances the gated branches only coarsely, and the ECO's
   hoists loaded one ungated trunk.
-- Slew exceeds 0.32 ns on 15 data pins at FF.
+- Slew exceeds 0.32 ns on 26 to 36 pins at every corner, all loads of
+  `net58735`, which the route ECO's `repair_design` created and judged by
+  its own estimate.
 - DRC ran on 74 sampled windows of 368; the kit has no LVS deck (LVS traces
   metal to pins) and no antenna rules.
 - The APB bridge takes 4 wait states instead of 3 on back-to-back core-side
   accesses (`make bench-misses`, listed in `signoff/pending`).
-- From a clean checkout (run m1, a fresh clone with an empty build folder,
-  14 threads), the flow was rebuilt to the swapped routed database at commit
-  3d08f17; the route ECO's detailed routing then failed twice with DRT-1231
-  (commits 0373057 and 37e286c) on a flip-flop D pin that the ECO did not
-  touch and whose wire meets it exactly on a global routing grid line. At
-  commit 87eb58a the stage routes such nets again from the start, its
-  detailed routing ended with 0 violations, and the second swap, the GDS,
-  the views and the own checks ran. The whole sign-off ran on the clone's
-  final files by hand, alongside the own checks, and ended `SIGNOFF OPEN` (25 passed; slack,
-  clocks and electrical open on their pending rows). It reads
-  setup -41.8 ps at SS (488 endpoints, -5.98 ns), hold -14.9 ps at FF (74
-  endpoints), slew over 0.32 ns on 26 to 36 pins at every corner, 5 port
-  registers over 50 ps at SS, and core skew 198.2 ps at SS (own check).
-  Those figures stand in `signoff/pending`; the table above still gives run
-  e2's (`runs/first_full_pass.rst`, run m1).
 - The bench cannot show sample acceptance from the fourth clock edge after a
   core reset, or the miss and bank-choice timing, with one lane.
 - `rtl/lane_derotator.sv` and `rtl/lane_rotate_back.sv` repeat the same rotate
