@@ -213,8 +213,18 @@ without macros unless marked.
      - 16,624
      - 147,390
      - commit 3d08f17, 14 threads throughout; databases byte-identical to the earlier build from scan to the tree stage; detailed route 0 violations after 8 iterations, 1 h 54 min, 816,445 um, 46.8 GB peak; route ECO read -32.9 ps at global route; continued at commits 0373057 and 37e286c, the route ECO's detailed routing stopped in its third pass on a pin without access point both times; at 87eb58a the stage routes the nets that meet a pin on a grid line again, its routing ended with 0 violations, and the whole sign-off on the clone's final files ended SIGNOFF OPEN: setup -41.8 ps (488 endpoints, -5.98 ns), hold -14.9 ps at FF (74), slew on 26 to 36 pins, IR 1.44%; ``make signoff`` itself at 95519a0 (documents only since 87eb58a) in the same clone found every stage up to date, ran the own checks (only the two listed misses) and the whole sign-off, and ended SIGNOFF OPEN, 25 passed, exit status 0, with the same figures (first_full_pass.rst)
+   * - m2
+     - 1
+     - route ECO repair-only pass on extracted parasitics, detailed route, third threshold swap, GDS, own checks, whole sign-off
+     - -42.2
+     - -5.60
+     - +5.0
+     - 0
+     - 16,665
+     - 147,924
+     - commit 8f0bc2e in m1's clone, m1's first route ECO pass and second swap carried over (stamps written by hand); net58735 split, 21 hold buffers; 877 nets rerouted, 0 violations after 7 passes, 59 min, 817,271 um, 47.7 GB peak; sign-off: no slew miss, hold passes at every corner, 5 port registers over 50 ps at SS; SIGNOFF FAIL only on the stale electrical row and the recorded hold figure, both renewed after it (first_full_pass.rst)
 
-The layout of run e2 is ``layout.png`` (M2 to M7 and cell outlines, streamed
+The layout of run m2 is ``layout.png`` (M2 to M7 and cell outlines, streamed
 GDS), with a 12 x 8 um detail in ``layout_detail.png``.
 
 .. image:: layout.png

@@ -750,24 +750,116 @@ nets repaired with no buffer inserted and no cell resized, and the check
 after it listed no violator, since the nets that it had touched then read
 placement estimates.
 
+Repair pass on extracted parasitics (run m2)
+--------------------------------------------
+
+Commit 8f0bc2e runs the route ECO a second time (``make repair``,
+``6_7_repair.odb``, ``ROUTE_ECO_REPAIR_ONLY=1``) on the database that its
+first pass and the second threshold swap left (now ``6_6_swap.odb``), and a
+third threshold swap then writes ``6_final.odb``. The second pass makes no
+clock edit. Every net there reads parasitics extracted from its routed wires,
+the clock nets that the first pass edited included, so its repairs see what
+the first pass only estimated. It splits each net whose extracted slew is
+over the limit, giving the half of its loads farthest from the driver a
+BUFx12 at their centroid, because ``repair_design`` would judge such a net by
+its own estimate. Then it runs the slew, capacitance and hold repairs and
+the reroute of the first pass.
+
+``make signoff THREADS=14`` ran at 8f0bc2e in run m1's clone from 00:16 UTC
+on 2026-12-26. The first pass's code path is unchanged there (the new code
+runs only with ``ROUTE_ECO_REPAIR_ONLY=1``), but ``flow/route_eco.tcl`` is an
+input of its stamp. So ``6_5_reroute.odb`` stayed from run m1, and m1's
+``6_final.odb`` (the same script on the same input) became
+``6_6_swap.odb``. Both stamps were written by hand, and ``make`` started
+at the repair pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Ended
+     - Result
+   * - repair pass, global routing
+     - 00:30
+     - before: setup -41.8 ps, hold -14.4 ps on the extracted parasitics;
+       35 hoists and 4 SRAM moves planned and not applied; ``net58735``
+       split (33 of 65 loads behind ``slewbuf_0``); 278 hold endpoints, 21
+       hold buffers, estimated hold +8.0 ps (output buffer SRAM +8.0 ps),
+       setup -41.8 ps; 308 cells new, resized or moved, 877 nets to route
+       again (264 of them on grid lines)
+   * - its detailed routing
+     - 01:29
+     - 0 violations after 7 passes (1,576, 341, 303, 6, 1, 1, 0), 58 min 52 s,
+       817,270 um of wire, 1,366,827 vias, 47.7 GB peak
+   * - extraction and third threshold swap
+     - 01:34
+     - start: setup -42.2 ps, hold +4.4 ps; 5 setup rounds (295 cells RVT to
+       LVT, 111 LVT to SLVT, SLVT 34.90%) left setup at -42.2 ps; no hold
+       endpoint failing
+   * - GDS, views
+     - 01:41
+     - written
+   * - own checks
+     - 02:23
+     - ``bench-misses`` fails on ``back_to_back`` (listed); ``xcheck``
+       passes; ``check-layout`` passes SLVT (34.9%, 51,625 of 147,924),
+       utilization (53.7%) and grid, and fails core skew: 198.1 ps at SS,
+       127.7 ps at FF, 154.1 ps at TT (listed); ``scan-sim`` passes on 16
+       chains; ``power-compare`` reads 38.10 mW against 30.48 mW of cell
+       switching power; ``ir-maps`` at 1.25 times: virus VDD 11.73 mV, VSS
+       12.61 mV, workload VDD 10.22 mV, VSS 11.21 mV, all within 21 mV
+   * - whole sign-off
+     - 03:10
+     - ``SIGNOFF FAIL``: 24 passed; open: slack (setup only), clocks;
+       failed: electrical, because nothing failed any longer under its
+       pending row, and record, because hold (+5.0 ps) had moved more than
+       2% of the period from ``runs/signoff.csv`` (-17.7 ps, run e2)
+
+The sign-off reads setup -42.2 ps at SS (440 endpoints, -5.60 ns; the worst
+path still a tag-bank register into a look-ahead candidate), hold +15.0,
++13.1 and +5.0 ps at SS, TT and FF in both modes, no slew, capacitance or
+fanout miss at any corner, 5 of 650 port registers over 50 ps at SS (66.1
+ps), clock-pin slew 51.8 ps, power 90.6 mW, IR drop VDD 9.38 mV (1.34%) and
+VSS 10.09 mV (1.44%), 0 DRC violations in the sampled windows, and LVS
+passes. Against m1, hold at FF rose by 19.9 ps and the slew misses are
+gone, for 21 hold buffers and one split buffer, 0.1% more cell area and
+an hour of detailed routing. Setup is 0.4 ps worse and TNS 0.38 ns better.
+
+In a trial of the repair pass on run m1's final database, stopped at
+global routing, a setup repair (``ROUTE_ECO_SETUP_PASSES=3``) stopped the
+stage with ``[ERROR RSZ-0074] Failed to build tree from global routes``
+(found route to 1 pins, expected 3); the committed pass runs none.
+
+The electrical row then left ``signoff/pending`` and the slack, clocks and
+skew rows took m2's figures (commit a9ba548). ``signoff run
+signoff/bichir_dfe.toml --only slack,electrical,clocks --record`` renewed
+the slack figures in ``runs/signoff.csv``, and ``make signoff`` ran once
+more in the clone on those files (below).
+
+The layout of run m2 is ``layout.png`` and ``layout_detail.png``, and its
+virus-run IR maps at 1.25 times power are ``ir_m2_virus_vdd.png`` and
+``ir_m2_virus_vss.png``, with the bump table ``ir_m2_bumps.csv``: the
+pictures written by ``make picture``, and the maps and the table copied
+from what ``make ir-maps`` wrote, all on the clone's final database.
+
 What failed or went unchecked
 -----------------------------
 
-Figures of run m1 at commit 87eb58a, from ``make signoff`` in a clean clone
-(above).
+Figures of run m2 at commit 8f0bc2e (above).
 
-* Setup misses at SS by 41.8 ps (488 endpoints, -5.98 ns); hold misses at FF
-  by 14.9 ps on 74 endpoints, the worst an output ``held_context`` register
-  into a ``soft_tag`` register behind a trunk that the SRAM clock buffers
-  loaded.
-* Core clock skew misses 80 ps at every corner (198.2 ps at SS); five port
-  registers lie up to 65.9 ps from the mean at SS against 50 ps.
-* Slew misses 0.32 ns on 26 to 36 pins, all on ``net58735``.
+* Setup misses at SS by 42.2 ps (440 endpoints, -5.60 ns), the worst path a
+  tag-bank register into a look-ahead candidate, with the SLVT share at its
+  cap. Hold passes at every corner (+5.0 ps at FF).
+* Core clock skew misses 80 ps at every corner (198.1 ps at SS); five port
+  registers lie up to 66.1 ps from the mean at SS against 50 ps.
 * DRC ran on sampled windows only (74 of 368); the kit has no LVS deck and no
   antenna rules, so LVS is a connectivity trace and antennas are unjudged.
 * The SRAMs have typical timing and power views only, so their paths, power
   and IR share are estimates.
 * The clone's sign-off compared no locked limits (none lie beside it).
+* Run m2 carried run m1's first route ECO pass and second swap over with
+  stamps written by hand; no single clean-checkout build has yet run the
+  flow from synthesis through the repair pass.
 * ``flow/route_eco.tcl`` repeats the fill list of ``flow/detail_route.tcl`` and
   a slack procedure of ``flow/eco.tcl``; moving them into ``flow/setup.tcl``
   would change every stage's inputs and rerun the flow from synthesis, so

@@ -19,38 +19,40 @@ the clock tree where it cost setup and port timing, buffered the SRAM clock
 pins, repaired slew and hold, and rerouted the changed nets (run k1), and a
 second threshold swap followed (run e2). Run m1 rebuilt all of it with
 `make signoff` from a clean checkout, and that command ended with the verdict
-`SIGNOFF OPEN`: 25 checks pass, and setup at SS (-41.8 ps), hold at FF
-(-14.9 ps), slew on one net, the port registers' clock spread and core clock
-skew still miss (`runs/first_full_pass.rst`, Rebuild from a clean checkout
-(run m1)). The RTL is frozen (see below). The open items are in
-`signoff/pending` and below.
+`SIGNOFF OPEN` (25 checks pass). Run m2 added a repair-only second pass of
+the route ECO on extracted parasitics and a third swap: hold and slew now
+pass, and setup at SS (-42.2 ps), the port registers' clock spread and core
+clock skew still miss (`runs/first_full_pass.rst`, runs m1 and m2). The RTL
+is frozen (see below). The open items are in `signoff/pending` and below.
 
-![Layout of run e2](runs/layout.png)
+![Layout of run m2](runs/layout.png)
 
 ## Targets
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.0 GHz, WNS >= 0 | -41.8 ps WNS, -5.98 ns TNS, 488 endpoints (sign-off); -73.6 ps and -23.3 ns before the clock and repair ECO | m1 |
-| Hold, SS and FF | 8 ps uncertainty, slack >= 0 | -14.9 ps at FF on 74 endpoints, worst an output `held_context` register into a `soft_tag` register (sign-off); +15.6 ps at SS | m1 |
+| Core clock, SS 0.63 V 100 C | 1.0 GHz, WNS >= 0 | -42.2 ps WNS, -5.60 ns TNS, 440 endpoints (sign-off); -73.6 ps and -23.3 ns before the clock and repair ECO | m2, m1 |
+| Hold, SS and FF | 8 ps uncertainty, slack >= 0 | +5.0 ps at FF, +13.1 ps at TT, +15.0 ps at SS in both modes (sign-off) | m2 |
 | Decision loop | 700 ps at SS | 579 ps register to register (look-ahead form), ideal clocks | p2 |
 | APB clock | 200 MHz | +1,976 ps worst pclk setup slack at global route | g1 |
 | Scan shift | 100 MHz | shift SDC judged by the early sign-off only | p2 |
 | Throughput | 0.99 symbols per lane cycle or more | 1.0000 (bench `+test=workload`) | bench |
-| Full scan | 16 chains balanced within one flop | 16 chains of 510 flip-flops, one lockup latch; `make scan-sim` shifts all 16 on the final netlist | m1 |
-| Outline | 3:2, west to east, 52% utilization | 228.0 x 153.6 um die, 53.6% after the ECOs; frozen outline 221.346 x 147.690 um core | m1 |
-| Pin edges, layers | samples north, soft south, txi and APB west, txo east; signals M1 to M7 | floorplan check passes; routed on M2 to M7, 0 violations, 816,866 um of wire | p2, m1 |
-| SLVT share | at most 35% of cells | 34.9% (51,514 of 147,616) | m1, `make check-layout` |
-| Static IR drop | 3% of 0.7 V per rail at 1.25 x virus power (21 mV), 16.8 mV at placement | sign-off VDD 9.38 mV (1.34%), VSS 10.07 mV (1.44%) at 1.0 x virus power against 2.4%; own maps at 1.25 x: VDD 11.73 mV, VSS 12.59 mV | m1, `make ir-maps` |
-| Clock skew | 80 ps in the core domain | 198.2 ps at SS, 127.8 ps at FF, 154.2 ps at TT (extracted parasitics); clock-pin slew 51.8 ps against 60 (sign-off) | m1, `make check-layout` |
-| Virus against workload | virus power above workload power | 38.07 mW against 30.45 mW of cell switching power; sign-off power 90.5 mW on the virus run | m1, `make power-compare` |
-| Coverage | 90% of lines and branches | 99.1% of lines, 98.9% of branches; mutants 28 of 30 and 16 of 20 | m1 (whole sign-off) |
-| DRC, LVS, routing | clean | 0 DRC violations in 74 sampled windows, LVS connectivity trace passes, 0 router violations | m1 (whole sign-off) |
+| Full scan | 16 chains balanced within one flop | 16 chains of 510 flip-flops, one lockup latch; `make scan-sim` shifts all 16 on the final netlist | m2 |
+| Outline | 3:2, west to east, 52% utilization | 228.0 x 153.6 um die, 53.7% after the ECOs; frozen outline 221.346 x 147.690 um core | m2 |
+| Pin edges, layers | samples north, soft south, txi and APB west, txo east; signals M1 to M7 | floorplan check passes; routed on M2 to M7, 0 violations, 817,271 um of wire | p2, m2 |
+| SLVT share | at most 35% of cells | 34.9% (51,625 of 147,924) | m2, `make check-layout` |
+| Static IR drop | 3% of 0.7 V per rail at 1.25 x virus power (21 mV), 16.8 mV at placement | sign-off VDD 9.38 mV (1.34%), VSS 10.09 mV (1.44%) at 1.0 x virus power against 2.4%; own maps at 1.25 x: VDD 11.73 mV, VSS 12.61 mV | m2, `make ir-maps` |
+| Clock skew | 80 ps in the core domain | 198.1 ps at SS, 127.7 ps at FF, 154.1 ps at TT (extracted parasitics); clock-pin slew 51.8 ps against 60 (sign-off) | m2, `make check-layout` |
+| Virus against workload | virus power above workload power | 38.10 mW against 30.48 mW of cell switching power; sign-off power 90.6 mW on the virus run | m2, `make power-compare` |
+| Coverage | 90% of lines and branches | 99.1% of lines, 98.9% of branches; mutants 28 of 30 and 16 of 20 | m2 (whole sign-off) |
+| DRC, LVS, routing | clean | 0 DRC violations in 74 sampled windows, LVS connectivity trace passes, 0 router violations; no slew, capacitance or fanout miss | m2 (whole sign-off) |
 
 Runs c1 and g1 came from commit 58b39c4, r2 from 7b4e2a6, e1 from b816082,
 and k1 and e2 from the revision that adds `flow/route_eco.tcl`. Run m1's
 build is that of commit 87eb58a in a clean clone, and its verdict came from
-`make signoff` at commit 95519a0, which changed documents only.
+`make signoff` at commit 95519a0, which changed documents only. Run m2 is
+commit 8f0bc2e in the same clone, from the repair pass on (run m1's first
+route ECO pass carried over).
 Runs are listed in `runs/README.rst`, and the first full pass is recorded in
 `runs/first_full_pass.rst`. Figures that rest on the SRAMs' typical-only
 Liberty are estimates.
@@ -128,32 +130,34 @@ not listed in `design.json` but run by `make bench-misses`, and stands in
 - `make signoff` from a clean checkout (run m1: a fresh clone with an empty
   build folder, 14 threads, built at commit 87eb58a, verdict at 95519a0)
   ended `SIGNOFF OPEN`: 25 checks passed, and `slack`, `clocks` and
-  `electrical` are open under their rows in `signoff/pending`. On the way the
-  route ECO's detailed routing failed twice with DRT-1231 on a flip-flop D
-  pin that the ECO did not touch and whose wire met it exactly on a global
+  `electrical` were open under their rows in `signoff/pending`. On the way
+  the route ECO's detailed routing failed twice with DRT-1231 on a flip-flop
+  D pin that the ECO did not touch and whose wire met it exactly on a global
   routing grid line; since commit 87eb58a the stage routes such nets again
   from the start (`runs/first_full_pass.rst`, run m1).
-- Setup misses at SS by 41.8 ps over 488 endpoints (-5.98 ns) after the
-  clock and repair ECO and the second threshold swap; the worst path runs
-  from a tag-bank register into a look-ahead candidate. The SLVT share is at
+- Run m2 (commit 8f0bc2e) added the route ECO's repair-only pass on the
+  extracted parasitics in the same clone, with run m1's first pass carried
+  over by stamps written by hand. No build from an empty folder has yet run
+  through that pass. Its own `make signoff` ended `SIGNOFF FAIL` only on its
+  stale electrical row and on `runs/signoff.csv`, which both changed after
+  it (`runs/first_full_pass.rst`, run m2).
+- Setup misses at SS by 42.2 ps over 440 endpoints (-5.60 ns) after both
+  route ECO passes and the third threshold swap; the worst path runs from a
+  tag-bank register into a look-ahead candidate. The SLVT share is at
   34.9% of its 35% cap, and each routing ECO costs an hour of detailed
   routing. Delay buffers at the leaves of the look-ahead candidates (useful
   skew the other way) are in `flow/route_eco.tcl` behind
   `ROUTE_ECO_DELAYS=1`, off by default and never routed: at global routing
   on run e1's swapped database they read setup -42.4 ps and TNS -2.87 ns
   against -45.5 ps and -6.73 ns without them (`runs/first_full_pass.rst`,
-  Estimated parasitics on the changed nets).
-- Hold misses by 14.9 ps at FF on 74 endpoints (run m1), worst an output
-  `held_context` register into a `soft_tag` register: the route ECO
-  estimated the trunk nets that its SRAM clock buffers loaded from placement
-  and read hold +8.1 ps; extracted after routing they read -14.4 ps.
-- Core clock skew is 198.2 ps at SS against 80 ps (own check), and five port
-  registers lie up to 65.9 ps from the mean at SS against 50 ps (sign-off):
+  Estimated parasitics on the changed nets). In a trial of the repair pass on
+  run m1's final database, stopped at global routing, a setup repair
+  (`ROUTE_ECO_SETUP_PASSES=3`) stopped the stage with RSZ-0074 (a tree from
+  global routes that miss pins).
+- Core clock skew is 198.1 ps at SS against 80 ps (own check), and five port
+  registers lie up to 66.1 ps from the mean at SS against 50 ps (sign-off):
   the tree builder balances the gated branches only coarsely, and the ECO's
   hoists loaded one ungated trunk.
-- Slew exceeds 0.32 ns on 26 to 36 pins at every corner, all loads of
-  `net58735`, which the route ECO's `repair_design` created and judged by
-  its own estimate.
 - DRC ran on 74 sampled windows of 368; the kit has no LVS deck (LVS traces
   metal to pins) and no antenna rules.
 - The APB bridge takes 4 wait states instead of 3 on back-to-back core-side
