@@ -222,7 +222,7 @@ without macros unless marked.
      - 0
      - 16,665
      - 147,924
-     - commit 8f0bc2e in m1's clone, m1's first route ECO pass and second swap carried over (stamps written by hand); net58735 split, 21 hold buffers; 877 nets rerouted, 0 violations after 7 passes, 59 min, 817,271 um, 47.7 GB peak; sign-off: no slew miss, hold passes at every corner, 5 port registers over 50 ps at SS; SIGNOFF FAIL only on the stale electrical row and the recorded hold figure, both renewed after it (first_full_pass.rst)
+     - commit 8f0bc2e in m1's clone, m1's first route ECO pass and second swap carried over (stamps written by hand); net58735 split, 21 hold buffers; 877 nets rerouted, 0 violations after 7 passes, 59 min, 817,271 um, 47.7 GB peak; sign-off: no slew miss, hold passes at every corner, 5 port registers over 50 ps at SS; first ``make signoff`` SIGNOFF FAIL only on the stale electrical row and the recorded hold figure; with both renewed (a9ba548, a22c58a) ``make signoff`` ended SIGNOFF OPEN, 26 passed, slack (setup) and clocks open (first_full_pass.rst)
 
 The layout of run m2 is ``layout.png`` (M2 to M7 and cell outlines, streamed
 GDS), with a 12 x 8 um detail in ``layout_detail.png``.

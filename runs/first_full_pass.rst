@@ -833,8 +833,15 @@ stage with ``[ERROR RSZ-0074] Failed to build tree from global routes``
 The electrical row then left ``signoff/pending`` and the slack, clocks and
 skew rows took m2's figures (commit a9ba548). ``signoff run
 signoff/bichir_dfe.toml --only slack,electrical,clocks --record`` renewed
-the slack figures in ``runs/signoff.csv``, and ``make signoff`` ran once
-more in the clone on those files (below).
+the slack figures in ``runs/signoff.csv`` (``electrical`` passed, 13 of 13).
+``make signoff THREADS=14`` then ran once more in the clone at commit
+a9ba548, with that renewed file, from 03:11 UTC. Every stage was up to date,
+so make ran only the own checks and the whole sign-off. The own checks
+failed only on their two listed misses. The sign-off ended at 04:04 with
+exit status 0 and ``SIGNOFF OPEN bichir_dfe (not signed off): 26 passed;
+open: slack, clocks; not applicable: lock, frozen, antenna, rebuilt, levels,
+faults``, with the figures above: ``electrical`` and ``record`` pass. The
+renewed file went in as commit a22c58a.
 
 The layout of run m2 is ``layout.png`` and ``layout_detail.png``, and its
 virus-run IR maps at 1.25 times power are ``ir_m2_virus_vdd.png`` and

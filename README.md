@@ -21,8 +21,9 @@ second threshold swap followed (run e2). Run m1 rebuilt all of it with
 `make signoff` from a clean checkout, and that command ended with the verdict
 `SIGNOFF OPEN` (25 checks pass). Run m2 added a repair-only second pass of
 the route ECO on extracted parasitics and a third swap: hold and slew now
-pass, and setup at SS (-42.2 ps), the port registers' clock spread and core
-clock skew still miss (`runs/first_full_pass.rst`, runs m1 and m2). The RTL
+pass, and `make signoff` ends `SIGNOFF OPEN` with 26 checks passing; setup
+at SS (-42.2 ps), the port registers' clock spread and core clock skew still
+miss (`runs/first_full_pass.rst`, runs m1 and m2). The RTL
 is frozen (see below). The open items are in `signoff/pending` and below.
 
 ![Layout of run m2](runs/layout.png)
@@ -138,9 +139,11 @@ not listed in `design.json` but run by `make bench-misses`, and stands in
 - Run m2 (commit 8f0bc2e) added the route ECO's repair-only pass on the
   extracted parasitics in the same clone, with run m1's first pass carried
   over by stamps written by hand. No build from an empty folder has yet run
-  through that pass. Its own `make signoff` ended `SIGNOFF FAIL` only on its
-  stale electrical row and on `runs/signoff.csv`, which both changed after
-  it (`runs/first_full_pass.rst`, run m2).
+  through that pass. Its first `make signoff` ended `SIGNOFF FAIL` only on
+  its stale electrical row and on the recorded hold figure; with both
+  renewed (commits a9ba548 and a22c58a) `make signoff` ended `SIGNOFF OPEN`:
+  26 passed, `slack` (setup only) and `clocks` open on their rows
+  (`runs/first_full_pass.rst`, run m2).
 - Setup misses at SS by 42.2 ps over 440 endpoints (-5.60 ns) after both
   route ECO passes and the third threshold swap; the worst path runs from a
   tag-bank register into a look-ahead candidate. The SLVT share is at
