@@ -207,10 +207,14 @@ ci-flow: $(FLOW_BUILD)/5_1_global_place.odb sram-liberty
 # views, the project's own checks and the sign-off command
 OWN_CHECKS = bench-misses bench-lane-checks xcheck check-layout scan-sim power-compare ir-maps
 
+# The own checks read only build results that the sign-off does not write, so
+# both run at once, the own checks mostly on one core each
 signoff: gds views sram-liberty
-	status=0; \
-	scripts/own_checks.sh $(OWN_CHECKS) || status=1; \
+	@status=0; \
+	scripts/own_checks.sh $(OWN_CHECKS) > $(LOGS)/own_checks.log 2>&1 & own=$$!; \
 	$(SIGNOFF) -j $(THREADS) || status=1; \
+	wait $$own || status=1; \
+	grep "^own checks:" $(LOGS)/own_checks.log; \
 	exit $$status
 
 clean-flow:
