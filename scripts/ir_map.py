@@ -2,12 +2,13 @@
 
 import math
 import os
-import struct
 import sys
 import tomllib
-import zlib
 
 import numpy
+
+import drawing
+from drawing import disc, outline, write_png
 
 out_dir = sys.argv[1]
 runs = sys.argv[2].split()
@@ -50,42 +51,9 @@ for net in SUPPLY:
     with open(f"{out_dir}/bumps/{net}.vsrc") as lines:
         feeds[net] = [tuple(float(value) for value in line.split(",")[:3]) for line in lines if line.strip()]
 
-# Draw text in a 5 x 7 font, upper case apart from the m of mV
-FONT = {
-    "0": "01110 10001 10011 10101 11001 10001 01110", "1": "00100 01100 00100 00100 00100 00100 01110",
-    "2": "01110 10001 00001 00010 00100 01000 11111", "3": "11110 00001 00001 01110 00001 00001 11110",
-    "4": "00010 00110 01010 10010 11111 00010 00010", "5": "11111 10000 11110 00001 00001 10001 01110",
-    "6": "00110 01000 10000 11110 10001 10001 01110", "7": "11111 00001 00010 00100 01000 01000 01000",
-    "8": "01110 10001 10001 01110 10001 10001 01110", "9": "01110 10001 10001 01111 00001 00010 01100",
-    "A": "01110 10001 10001 11111 10001 10001 10001", "B": "11110 10001 10001 11110 10001 10001 11110",
-    "C": "01110 10001 10000 10000 10000 10001 01110", "D": "11110 10001 10001 10001 10001 10001 11110",
-    "E": "11111 10000 10000 11110 10000 10000 11111", "F": "11111 10000 10000 11110 10000 10000 10000",
-    "G": "01110 10001 10000 10111 10001 10001 01111", "H": "10001 10001 10001 11111 10001 10001 10001",
-    "I": "01110 00100 00100 00100 00100 00100 01110", "J": "00111 00010 00010 00010 00010 10010 01100",
-    "K": "10001 10010 10100 11000 10100 10010 10001", "L": "10000 10000 10000 10000 10000 10000 11111",
-    "M": "10001 11011 10101 10101 10001 10001 10001", "N": "10001 11001 10101 10011 10001 10001 10001",
-    "O": "01110 10001 10001 10001 10001 10001 01110", "P": "11110 10001 10001 11110 10000 10000 10000",
-    "Q": "01110 10001 10001 10001 10101 10010 01101", "R": "11110 10001 10001 11110 10100 10010 10001",
-    "S": "01111 10000 10000 01110 00001 00001 11110", "T": "11111 00100 00100 00100 00100 00100 00100",
-    "U": "10001 10001 10001 10001 10001 10001 01110", "V": "10001 10001 10001 10001 10001 01010 00100",
-    "W": "10001 10001 10001 10101 10101 10101 01010", "X": "10001 10001 01010 00100 01010 10001 10001",
-    "Y": "10001 10001 01010 00100 00100 00100 00100", "Z": "11111 00001 00010 00100 01000 10000 11111",
-    ".": "00000 00000 00000 00000 00000 01100 01100", ",": "00000 00000 00000 00000 01100 00100 01000",
-    ":": "00000 01100 01100 00000 01100 01100 00000", "-": "00000 00000 00000 11111 00000 00000 00000",
-    "(": "00010 00100 01000 01000 01000 00100 00010", ")": "01000 00100 00010 00010 00010 00100 01000",
-    "/": "00001 00010 00010 00100 01000 01000 10000", "=": "00000 00000 11111 00000 11111 00000 00000",
-    " ": "00000 00000 00000 00000 00000 00000 00000", "milli": "00000 00000 11010 10101 10101 10101 10101",
-}
-
-
+# Write labels in upper case apart from the m of mV and mW
 def draw_text(image, x, y, text, colour, size=2):
-    for char in text.upper().replace("MV", "mV").replace("MW", "mW"):
-        rows = FONT["milli" if char == "m" else char if char in FONT else " "].split()
-        for row, bits in enumerate(rows):
-            for column, bit in enumerate(bits):
-                if bit == "1":
-                    image[y + row * size:y + (row + 1) * size, x + column * size:x + (column + 1) * size] = colour
-        x += 6 * size
+    drawing.draw_text(image, x, y, text.upper().replace("MV", "mV").replace("MW", "mW"), colour, size)
 
 
 # Shade from dark blue through green to yellow up to the limit, red above it
@@ -97,32 +65,6 @@ def shade(fraction):
     colour = stops[lower] * (1 - part) + stops[lower + 1] * part
     colour[fraction > 1.0] = [230, 30, 30]
     return colour.astype(numpy.uint8)
-
-
-def disc(image, x, y, radius, colour):
-    rows, columns = numpy.ogrid[:image.shape[0], :image.shape[1]]
-    image[(rows - y) ** 2 + (columns - x) ** 2 <= radius ** 2] = colour
-
-
-def outline(image, x0, y0, x1, y1, colour, width=1):
-    x0, x1 = max(0, x0), min(image.shape[1] - 1, x1)
-    y0, y1 = max(0, y0), min(image.shape[0] - 1, y1)
-    image[y0:y0 + width, x0:x1 + 1] = colour
-    image[y1 - width + 1:y1 + 1, x0:x1 + 1] = colour
-    image[y0:y1 + 1, x0:x0 + width] = colour
-    image[y0:y1 + 1, x1 - width + 1:x1 + 1] = colour
-
-
-def write_png(path, image):
-    height, width, _ = image.shape
-    raw = b"".join(b"\x00" + image[row].tobytes() for row in range(height))
-
-    def chunk(kind, data):
-        return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xffffffff)
-
-    header = struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)
-    with open(path, "wb") as stream:
-        stream.write(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header) + chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b""))
 
 
 # Sum the current that leaves each feed point through the grid. Every node

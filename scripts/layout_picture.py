@@ -1,8 +1,10 @@
 # Placement picture from an instance dump
 
-import struct
 import sys
-import zlib
+
+import numpy
+
+from drawing import write_png
 
 text_file, png_file = sys.argv[1], sys.argv[2]
 scale = 4
@@ -11,11 +13,13 @@ scale = 4
 macros = []
 cells = []
 with open(text_file) as lines:
-    _, width, height = lines.readline().split()
-    width, height = float(width), float(height)
     for line in lines:
-        kind, x, y, dx, dy = line.split()
-        (macros if kind == "macro" else cells).append((float(x), float(y), float(dx), float(dy)))
+        words = line.split()
+        if words[0] == "die":
+            width, height = float(words[3]), float(words[4])
+        elif words[0] in ("macro", "cell"):
+            x0, y0, x1, y1 = (float(value) for value in words[4:8])
+            (macros if words[0] == "macro" else cells).append((x0, y0, x1 - x0, y1 - y0))
 print(f"layout picture: die {width} x {height} um, {len(cells)} cells, {len(macros)} macros")
 
 # fill 1 um bins with the cell area, which gives the density
@@ -41,10 +45,6 @@ for x, y, dx, dy in macros:
             pixels[row][1 + 3 * column:4 + 3 * column] = bytes((224, 128, 32))
 
 # write the PNG
-def chunk(kind, data):
-    return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xffffffff)
-
-header = struct.pack(">IIBBBBB", columns * scale, rows * scale, 8, 2, 0, 0, 0)
-with open(png_file, "wb") as image:
-    image.write(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header) + chunk(b"IDAT", zlib.compress(b"".join(pixels), 9)) + chunk(b"IEND", b""))
+image = numpy.frombuffer(b"".join(line[1:] for line in pixels), dtype=numpy.uint8).reshape(rows * scale, columns * scale, 3)
+write_png(png_file, image)
 print(f"layout picture: wrote {png_file}")
