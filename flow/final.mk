@@ -87,8 +87,18 @@ PIN_LABEL ?= the final database
 pin-tables: $(VIEWS)/bichir_dfe.lef scripts/lef_pins.py
 	python3 scripts/lef_pins.py $< doc/pin_summary.rst doc/pins.rst "$(PIN_LABEL)"
 
-# Layout picture of the GDS for the run records (runs/layout.png is committed)
-.PHONY: picture
-picture: $(FLOW_BUILD)/6_final.gds scripts/layout_render.py
-	$(PYTHON_EXE) scripts/layout_render.py $< $(KIT)/KLayout/asap7.lyp runs/layout.png
+# Layout picture by design unit from the final database (runs/layout.png is
+# committed). Give LAYOUT_LABEL the run's name for the title.
+LAYOUT_LABEL ?= final database
+PICTURE_DIR ?= build/picture
+.PHONY: picture picture-gds
+picture: $(FINAL_ODB) scripts/placement_dump.tcl scripts/bump_sources.tcl scripts/unit_picture.py scripts/drawing.py
+	@mkdir -p $(PICTURE_DIR)
+	PICTURE_ODB=$< PICTURE_TEXT=$(PICTURE_DIR)/layout.txt $(OPENROAD) scripts/placement_dump.tcl 2>&1 | tee $(PICTURE_DIR)/dump.log
+	$(PYTHON_EXE) scripts/unit_picture.py $(PICTURE_DIR)/layout.txt $(PICTURE_DIR)/bumps/bumps.tsv runs/layout.png \
+	  "$(LAYOUT_LABEL)" 2>&1 | tee $(PICTURE_DIR)/picture.log
+
+# Render of the streamed GDS, whole and a detail
+picture-gds: $(FLOW_BUILD)/6_final.gds scripts/layout_render.py
+	$(PYTHON_EXE) scripts/layout_render.py $< $(KIT)/KLayout/asap7.lyp runs/layout_gds.png
 	$(PYTHON_EXE) scripts/layout_render.py $< $(KIT)/KLayout/asap7.lyp runs/layout_detail.png 50 65 62 73

@@ -314,10 +314,78 @@ without macros unless marked.
      - 126,462
      - commit 891ba26, 8 threads (routing 10); placement +20.2 ps, SLVT 31.1%; tree spread 41.9 ps at SS, 249 delay buffers; -4.6 ps and 2,677 hold buffers after the clock tree, -57.6 ps (TNS -12.06 ns) and 267 hold buffers at global routing; 0 violations after 8 passes (1 h 17 min, 762,849 um, 40.5 GB); on the routed extraction setup -41.0 ps over 186 endpoints (TNS -2.49 ns), hold -0.3 ps, clk skew 49.6/40.3/37.1 ps at SS/TT/FF; threshold swaps -9.2 ps; route ECO passes (330 and 0 hold buffers, 1,076 and 288 nets routed again, 0 violations) and two more swap rounds; the row's slack is the flow's extraction of the final database, its cell count that of the threshold swaps (fill excluded) and its area that of global routing; SLVT 32.82%, 763,228 um (clock_tree.rst)
 
-The layout of run m2 is ``layout.png`` (M2 to M7 and cell outlines, streamed
-GDS), with a 12 x 8 um detail in ``layout_detail.png``.
+Layout pictures
+---------------
+
+``layout.png`` shows run n2's final database by design unit. It is written by
+``make picture`` (``scripts/placement_dump.tcl`` and
+``scripts/unit_picture.py``) from ``6_final.odb`` of run n2, in about 35 s.
+Registers keep their RTL hierarchy after flat synthesis, so each register takes
+the unit of its instance path and each macro that of its wrapper. The gates
+(``_123456_``) and the buffers of timing repair (``place*``, ``rebuffer*``,
+``wire*``) carry no unit in their names. They take the unit that most of their
+neighbours have, in a walk over the nets that starts at the registers and
+macros. The walk keeps off nets of more than 16 pins
+(resets, enables and the scan enable) and leaves out the clock pins, and a
+second pass over nets of up to 64 pins takes the cells that are left. Each
+pixel is coloured by the unit that fills most of the cell area within about
+1.2 um, paler where the cells are sparse. Clock buffers and clock gates (black)
+and hold buffers (yellow) are drawn where they stand, and the M8 and M9 straps
+as thin lines down their middles (VDD magenta, VSS black).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Unit
+     - Cells
+     - Registers under
+   * - FIR
+     - 27,651
+     - ``u_datapath.u_fir``
+   * - Derotator
+     - 13,342
+     - ``u_datapath.u_derotator``
+   * - Slicer and DFE
+     - 34,501
+     - ``u_feedback``, ``u_error``, ``u_error_monitor``
+   * - LMS and phase updates
+     - 24,904
+     - ``u_fir_update``, ``u_rotate_back``, ``g_sample``, ``fir_held``, ``g_angle``
+   * - Context banks
+     - 10,964
+     - ``u_datapath.u_banks``
+   * - Buffers and sequencer
+     - 5,860
+     - ``u_input``, ``u_output``, ``u_sequencer``, the macro wrappers, the
+       datapath's stage tags
+   * - APB and registers
+     - 2,730
+     - ``u_apb_bridge``, ``u_core_regs``, the reset synchronizers
+   * - Transmit bus
+     - 2,097
+     - ``u_tx_stage``
+   * - Clock tree and gates
+     - 1,085
+     - ``clkbuf*``, ``clkleaf*``, ``clkdelay*`` and every ICG, by name
+   * - Hold buffers
+     - 3,284
+     - ``hold*``, by name
+   * - Not reached by the walk
+     - 44
+     - cells on nets of more than 64 pins only
+
+The 126,462 cells are those of the run table. The fill and tap cells
+(163,105) are grey, and the macro halos and channels without rows are white.
 
 .. image:: layout.png
+   :width: 700
+
+The layout of run m2 is ``layout_gds.png`` (M2 to M7 and cell outlines,
+streamed GDS), with a 12 x 8 um detail in ``layout_detail.png``. Both are
+written by ``make picture-gds`` from the GDS.
+
+.. image:: layout_gds.png
    :width: 600
 
 The placement picture of run p2 is ``placement.png`` (cell density from white

@@ -843,11 +843,12 @@ open: slack, clocks; not applicable: lock, frozen, antenna, rebuilt, levels,
 faults``, with the figures above: ``electrical`` and ``record`` pass. The
 renewed file went in as commit a22c58a.
 
-The layout of run m2 is ``layout.png`` and ``layout_detail.png``, and its
-virus-run IR maps at 1.25 times power are ``ir_m2_virus_vdd.png`` and
-``ir_m2_virus_vss.png``, with the bump table ``ir_m2_bumps.csv``: the
-pictures written by ``make picture``, and the maps and the table copied
-from what ``make ir-maps`` wrote, all on the clone's final database.
+The layout of run m2 is ``layout_gds.png`` (then ``layout.png``) and
+``layout_detail.png``, and its virus-run IR maps at 1.25 times power are
+``ir_m2_virus_vdd.png`` and ``ir_m2_virus_vss.png``, with the bump table
+``ir_m2_bumps.csv``: the pictures written by ``make picture`` (now
+``make picture-gds``), and the maps and the table copied from what
+``make ir-maps`` wrote, all on the clone's final database.
 
 What failed or went unchecked
 -----------------------------

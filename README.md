@@ -36,7 +36,9 @@ and hold +6.3 ps, with SLVT at 32.82%. The GDS, the hand-off views and the
 sign-off of this build are still to run. The open items are
 in `signoff/pending` and below.
 
-![Layout of run m2](runs/layout.png)
+![Layout of run n2's final database by design unit](runs/layout.png)
+
+*Run n2's final database (`make picture`): standard cells coloured by the design unit of the registers they connect to, the four SRAMs by role, M8 and M9 straps as thin lines, bumps as discs.*
 
 ## Targets
 
