@@ -6,8 +6,9 @@ LAYOUT_OPENROAD = openroad -threads 4 -no_init -exit
 
 .PHONY: check-layout
 
-# SLVT share, utilization, the grid against the power grid stage's and the
-# core clock skew at each corner, on the final database by default. Every
+# SLVT share, utilization, the grid against the power grid stage's, the
+# core clock skew at each corner and the decision loop at SS, on the final
+# database by default. Every
 # session runs even after a failure, so that one run shows all the figures.
 check-layout: $(FLOW_BUILD)/$(LAYOUT_STAGE).odb $(FLOW_BUILD)/3_pdn.odb scripts/check_layout.tcl scripts/check_skew.tcl
 	@mkdir -p $(LOGS)

@@ -1,4 +1,4 @@
-# BICHIR-DFE clock skew at one corner
+# BICHIR-DFE clock skew and decision loop at one corner
 
 source flow/setup.tcl
 set stage [expr {[info exists ::env(LAYOUT_STAGE)] ? $::env(LAYOUT_STAGE) : "6_final"}]
@@ -185,7 +185,37 @@ foreach {clock judged} {clk 1 pclk 0} {
   puts [format "check skew: %-4s %-5s %-7s %s" $verdict $clock $corner $text]
 }
 
-if {$misses} {
-  error "check skew: clk skew fails at the $corner corner on $database"
+# Judge the decision loop at SS: register to register through the 16:1 select
+# of the look-ahead form, launch clock latency taken off the arrival
+set loop_limit [expr {[info exists ::env(LOOP_LIMIT_PS)] ? $::env(LOOP_LIMIT_PS) : 700.0}]
+set decisions [get_cells -hierarchical *u_feedback.decision*]
+set loop_paths [find_timing_paths -path_delay max -from $decisions -to $decisions -group_path_count 1]
+if {[llength $decisions] == 0 || [llength $loop_paths] == 0} {
+  set verdict FAIL
+  set text "no path from a decision register to a decision register"
+} else {
+  set loop_path [lindex $loop_paths 0]
+  set points [get_property $loop_path points]
+  set launch [get_property [lindex $points 0] arrival]
+  set arrival [get_property [lindex $points end] arrival]
+  set delay [expr {$arrival - $launch}]
+  set text [format "%.1f ps from %s to %s, slack %.1f ps" $delay \
+    [get_full_name [get_property $loop_path startpoint]] [get_full_name [get_property $loop_path endpoint]] \
+    [get_property $loop_path slack]]
+  if {$corner eq "slow"} {
+    set verdict [expr {$delay <= $loop_limit ? "PASS" : "FAIL"}]
+    append text [format "; limit %.0f ps" $loop_limit]
+  } else {
+    set verdict info
+    append text "; judged at SS only"
+  }
 }
-puts "check skew: clk skew passes at the $corner corner on $database"
+puts [format "check skew: %-4s loop  %-7s %s" $verdict $corner $text]
+if {$verdict eq "FAIL"} {
+  incr misses
+}
+
+if {$misses} {
+  error "check skew: clk skew or the decision loop fails at the $corner corner on $database"
+}
+puts "check skew: clk skew and the decision loop pass at the $corner corner on $database"

@@ -109,7 +109,7 @@ in `$FLOW_HOME`, Yosys with read_slang, OpenROAD, Verilator and Icarus Verilog.
     make eco             # extraction and a third round of threshold swaps: the final database
     make gds views       # GDS, LEF, netlists, SDC, SPEF and a Liberty model per corner
     make signoff         # everything above, the own checks and the whole sign-off
-    make check-layout    # SLVT share, utilization, grid against the floorplan, skew at SS, FF and TT
+    make check-layout    # SLVT share, utilization, grid against the floorplan, skew at SS, FF and TT, decision loop at SS
     make scan-sim        # shift through all 16 chains of the stage's netlist
     make xcheck          # four-state simulation: no control output unknown after reset
     make power-compare   # virus against workload cell switching power on the stage's netlist
