@@ -140,12 +140,12 @@ the functional derates (5% on cells and wires, 10% on the SRAMs), and the
 abstract figures come from the Liberty model of each corner in place of the
 slice. The abstracts are written without derates, so you must apply your own,
 and note that a derate acts on a model's clock to output delays but not on its
-setup and hold values, which are up to 32 ps smaller than the derated flat
+setup and hold values, which are up to 30 ps smaller than the derated flat
 timing at SS in the table. ``make views`` writes the table to
 ``build/views/port_timing.txt`` and fails when an SS abstract figure differs
-from the flat one by more than 5 ps. In run m2 they differ by 1.1 ps at most.
+from the flat one by more than 5 ps. In run n2 they differ by 2.5 ps at most.
 
-.. list-table:: Port timing of run m2 (commit 8f0bc2e), ps
+.. list-table:: Port timing of run n2 (commit 891ba26), ps
    :header-rows: 1
    :widths: 18 16 14 13 13 13 13
 
@@ -158,88 +158,88 @@ from the flat one by more than 5 ps. In run m2 they differ by 1.1 ps at most.
      - Abstract FF
    * - ``smp_data[0]``
      - setup
-     - -153.2
-     - -172.4
-     - -172.4
-     - -141.6
-     - -120.2
+     - -105.9
+     - -125.6
+     - -125.6
+     - -111.0
+     - -98.3
    * - ``smp_valid``
      - setup
-     - -7.6
-     - -39.5
-     - -39.5
-     - -54.9
-     - -59.6
+     - -58.6
+     - -80.0
+     - -80.0
+     - -66.5
+     - -56.2
    * - ``txi_data[0]``
      - setup
-     - -94.1
-     - -119.2
-     - -119.2
-     - -108.9
-     - -99.8
+     - -100.9
+     - -120.2
+     - -120.2
+     - -103.5
+     - -92.3
    * - ``txi_valid``
      - setup
-     - -39.7
-     - -56.1
-     - -56.1
-     - -55.5
-     - -53.3
+     - -61.1
+     - -76.9
+     - -76.9
+     - -68.1
+     - -61.0
    * - ``apb_pwdata[0]``
      - setup
-     - 91.4
-     - 76.7
-     - 76.7
-     - 40.8
+     - 81.8
+     - 68.5
+     - 68.5
+     - 38.2
      - 23.0
    * - ``apb_psel``
      - setup
-     - 456.7
-     - 424.6
-     - 424.6
-     - 283.3
-     - 215.4
+     - 455.1
+     - 425.2
+     - 425.2
+     - 276.3
+     - 195.5
    * - ``soft_data[0]``
      - clock to output
-     - 470.3
-     - 447.9
-     - 447.3
-     - 329.9
-     - 262.4
+     - 408.1
+     - 388.6
+     - 388.1
+     - 284.0
+     - 224.4
    * - ``soft_valid``
      - clock to output
-     - 546.5
-     - 520.4
-     - 519.5
-     - 378.1
-     - 297.6
+     - 417.6
+     - 397.7
+     - 395.2
+     - 287.0
+     - 224.4
    * - ``txo_data[0]``
      - clock to output
-     - 507.5
-     - 483.4
-     - 482.5
-     - 353.3
-     - 279.3
+     - 422.9
+     - 402.7
+     - 401.5
+     - 291.3
+     - 227.4
    * - ``txo_valid``
      - clock to output
-     - 559.0
-     - 532.4
-     - 531.3
-     - 388.5
-     - 307.7
+     - 442.1
+     - 421.1
+     - 419.9
+     - 302.7
+     - 235.2
    * - ``apb_prdata[0]``
      - clock to output
-     - 251.9
-     - 239.9
-     - 239.4
-     - 175.2
-     - 138.7
+     - 235.6
+     - 224.4
+     - 224.0
+     - 159.6
+     - 123.3
    * - ``apb_pready``
      - clock to output
-     - 264.7
-     - 252.1
-     - 251.7
-     - 183.7
-     - 144.4
+     - 308.0
+     - 293.3
+     - 292.9
+     - 208.9
+     - 160.8
 
 Clocks and resets
 -----------------
@@ -274,12 +274,15 @@ slice again, as the interface specification describes.
 
 The insertion delay from each clock port to the clock pins of the slice's
 registers and SRAMs is given below for the functional mode, with the extracted
-parasitics. The mean is taken over the registers and is the reference of the
-port budgets. Minimum and maximum are the rising edge over every sink,
-including the SRAM clock pins, without derates. The Liberty models carry the
-same minimum and maximum as their clock tree paths.
+parasitics. The mean is the late rising arrival over the registers with the
+functional derates, as the port budgets are checked, and is the reference of
+the port budgets. Minimum and maximum are the rising edge over every sink,
+including the SRAM clock pins, without derates. Every figure is taken from an
+ideal edge at the clock port, without a driving cell, as in the Liberty
+models, which carry the same minimum and maximum as their clock tree paths.
+The port budgets' driving cell adds about 30 ps at SS.
 
-.. list-table:: Clock insertion delay of run m2 (commit 8f0bc2e), ps
+.. list-table:: Clock insertion delay of run n2 (commit 891ba26), ps
    :header-rows: 1
    :widths: 16 14 14 14 14 14 14
 
@@ -291,28 +294,31 @@ same minimum and maximum as their clock tree paths.
      - ``pclk`` mean
      - ``pclk`` maximum
    * - SS
-     - 233.1
-     - 330.3
-     - 426.9
-     - 117.9
-     - 134.9
-     - 153.2
+     - 236.1
+     - 265.5
+     - 293.8
+     - 99.1
+     - 108.6
+     - 123.5
    * - TT
-     - 178.8
-     - 251.9
-     - 328.7
-     - 91.6
-     - 104.2
-     - 118.1
+     - 176.8
+     - 199.4
+     - 221.1
+     - 74.7
+     - 82.4
+     - 94.0
    * - FF
-     - 147.6
-     - 206.6
-     - 272.1
-     - 76.3
-     - 86.5
-     - 98.3
+     - 140.7
+     - 161.4
+     - 180.4
+     - 60.5
+     - 67.4
+     - 77.2
 
-The maximum of ``clk`` is reached at an SRAM clock pin.
+The minimum of ``clk`` is the early arrival and the maximum the late one, so
+the 57.7 ps between them at SS holds the spread of the sinks (47.0 ps between
+the late arrivals) and the difference of early and late slews. The SRAM clock
+pins lie inside the registers' spread.
 
 Transmit bus feedthrough
 ------------------------

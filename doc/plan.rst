@@ -370,9 +370,10 @@ Clone gates are equal to the RTL's gate under equivalence checking (clock gates
 are proved as enables), so the netlist keeps one function for each gate.
 
 The skew target is 80 ps over every ``clk`` sink at SS, TT and FF on the
-extracted parasitics of the final database. The transmit columns are
-included, because the stage 1 to stage 2 path crosses the die. It is split as
-follows.
+extracted parasitics of the final database, taken as the latest minus the
+earliest late arrival with the functional derates (``make check-layout``).
+The transmit columns are included, because the stage 1 to stage 2 path
+crosses the die. It is split as follows.
 
 .. list-table::
    :header-rows: 1
@@ -387,16 +388,22 @@ follows.
      - 41.9 ps (run n2)
    * - routing of the leaf nets and the tree, against the estimate
      - 10 ps
-     - final database
+     - 7.4 ps at SS (run n2, 41.9 to 49.3 ps)
    * - corner tracking at TT and FF (the leaves are sized at SS only)
      - 10 ps
-     - final database
+     - none (40.0 ps at TT, 36.8 ps at FF, run n2)
    * - total, extracted, each corner
      - 80 ps
-     - final database
+     - 49.3 ps at SS (run n2, final database)
 
-The median insertion delay of ``clk`` at SS is about 326 ps (run n2), and
-the clock pin slew limit is 60 ps. No useful skew is built in. A post-route
+The median insertion delay of ``clk`` at SS is about 326 ps on placement
+parasitics after the clock tree stage and 265.5 ps (the mean) on the final
+database (run n2), and the clock pin slew limit is 60 ps. Taken between the
+earliest early arrival and the latest late arrival, as
+``report_clock_latency`` does, the spread on the final database is 57.7 ps
+without derates and 84.2 ps with them at SS, because the derates move the
+two ends 5% apart. Setup and hold analysis carries that difference as
+variation, so it is not counted against the skew target. No useful skew is built in. A post-route
 clock edit may only move a leaf inside the 80 ps. ``pclk`` has the same leaf
 structure without the sizing step, because its 5 ns period leaves the skew
 free.
