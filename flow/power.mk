@@ -64,7 +64,7 @@ POWER_STAMPS = $(POWER_BUILD)/stamps
 POWER_TAG = $(subst /,_,$(POWER_DIR))
 SRAM_MODELS = $(SRAM_MASTERS:%=rtl/models/%.v) rtl/models/ICGx1_ASAP7_75t_L.v
 BENCH_FILES = tb/dfe_reference_pkg.sv tb/bichir_dfe_tb.sv
-CELL_MODELS = build/sim/cells.v
+CELL_MODELS = build/sim/cells.v build/sim/clock_gates.v
 
 .PHONY: power-activity power-runs power-compare ir-maps
 

@@ -6,8 +6,8 @@ SIM_MODELS = $(wildcard rtl/models/*.v)
 .PHONY: scan-sim xcheck
 
 # Cell models from the slow Liberty of every flavour. Yosys leaves out the
-# clock gates, which have no function there, so the model in rtl/models
-# stands in for them.
+# clock gates, which have no function there, so the model in rtl/models and
+# the models written below stand in for them.
 LIBERTY_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 CELL_LIBERTY = $(foreach flavour,L R SL, \
 	$(foreach group,AO OA SIMPLE,$(LIBERTY_DIR)/asap7sc7p5t_$(group)_$(flavour)VT_SS_nldm_211120.lib.gz) \
@@ -17,6 +17,13 @@ CELL_LIBERTY = $(foreach flavour,L R SL, \
 $(SIM_BUILD)/cells.v: $(CELL_LIBERTY)
 	@mkdir -p $(@D)
 	yosys -q -l $(SIM_BUILD)/cells.log -p "$(foreach lib,$^,read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@"
+
+# Models of the other clock gate sizes and flavours that the clock tree uses
+CLOCK_GATE_MODELS = $(SIM_BUILD)/clock_gates.v
+
+$(CLOCK_GATE_MODELS): $(CELL_LIBERTY) scripts/clock_gate_models.py
+	@mkdir -p $(@D)
+	python3 scripts/clock_gate_models.py $@ --skip ICGx1_ASAP7_75t_L $(CELL_LIBERTY)
 
 # Scan chains and netlist of a stage database, by default the final one
 # The database is read as it stands and is not a prerequisite, so that a
@@ -41,7 +48,7 @@ $(SCAN_DIR)/scan_chains.txt: $(SCAN_DIR)/scan.md5
 $(SCAN_DIR)/bichir_dfe.v: $(SCAN_DIR)/scan_chains.txt ;
 
 # Verilate the netlist with the shift testbench
-SCAN_SOURCES = tb/scan_shift_tb.sv $(SCAN_NETLIST) $(SIM_BUILD)/cells.v $(SIM_MODELS)
+SCAN_SOURCES = tb/scan_shift_tb.sv $(SCAN_NETLIST) $(SIM_BUILD)/cells.v $(CLOCK_GATE_MODELS) $(SIM_MODELS)
 
 $(dir $(SCAN_NETLIST))model.md5: $(SCAN_SOURCES) FORCE
 	$(call update_stamp,$(SCAN_SOURCES))
