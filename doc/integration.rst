@@ -8,9 +8,9 @@ from west to east. These notes are what you need to place and connect the slice.
 The ports and registers are specified in the *BICHIR-DFE interface*
 specification and the floorplan in the *BICHIR-DFE plan*.
 
-Every figure below that comes from a layout is from run m2 (commit 8f0bc2e),
-the best routed database so far, which is not signed off. The release figures
-will come from the final database, through the same make targets.
+Every figure below that comes from a layout is from run n2, built from an
+empty build folder at commit 891ba26, whose sign-off is recorded in
+``runs/clock_tree.rst``. The same make targets write them for any later run.
 
 Placement and bumps
 -------------------
@@ -56,7 +56,7 @@ slice moved 50 um north or south (a gap of 22.012 um). Stacked north and south
 the closest step is 200 um (a gap of 46.370 um). A step of 250 um at the same
 height puts VDD bumps over the slice's VSS straps.
 
-The bump table ``runs/ir_m2_bumps.csv`` gives each bump's name (its i and j),
+The bump table ``runs/ir_n2_bumps.csv`` gives each bump's name (its i and j),
 net, centre from the lower left corner and from the die centre, and the current
 it carries in both workloads.
 
@@ -354,7 +354,7 @@ sustained workload (``+test=workload``) produce on it (``make power-runs``).
 The SRAM models carry no power, so each of the four SRAMs is counted at 3 mW as
 in the IR sign-off. The current is drawn from the 0.7 V supply.
 
-.. list-table:: Power of run m2 (commit 8f0bc2e), typical corner
+.. list-table:: Power of run n2 (commit 891ba26), typical corner
    :header-rows: 1
    :widths: 28 12 12 12 12 12 12
 
@@ -366,19 +366,19 @@ in the IR sign-off. The current is drawn from the 0.7 V supply.
      - With SRAMs (mW)
      - At 1.25 times (mA)
    * - power virus
-     - 39.92
-     - 38.10
-     - 0.50
-     - 78.52
-     - 90.52
-     - 161.7
+     - 35.36
+     - 34.02
+     - 0.42
+     - 69.80
+     - 81.80
+     - 146.1
    * - sustained workload
-     - 34.04
-     - 30.48
-     - 0.50
-     - 65.02
-     - 77.02
-     - 137.5
+     - 30.51
+     - 27.39
+     - 0.42
+     - 58.32
+     - 70.32
+     - 125.6
 
 Static IR drop
 --------------
@@ -392,8 +392,8 @@ is placed off this rule, has not been computed.
 
 ``make ir-maps`` solves both rails for both workloads at 1.25 times their power
 and draws one map for each, which ``runs/`` keeps as
-``ir_m2_virus_vdd.png``, ``ir_m2_virus_vss.png``, ``ir_m2_workload_vdd.png``
-and ``ir_m2_workload_vss.png``. Each map is the slice seen from above with
+``ir_n2_virus_vdd.png``, ``ir_n2_virus_vss.png``, ``ir_n2_workload_vdd.png``
+and ``ir_n2_workload_vss.png``. Each map is the slice seen from above with
 north up. Every 1 um square is shaded by the worst drop of the supply pins in
 it, from dark blue at 0 mV through green to yellow at the limit, and red above
 the limit. Grey squares hold no supply pin (the SRAM macros and the die edge).
@@ -404,7 +404,7 @@ the worst drop, the limit and the power. The drop is lowest under the bumps of
 the map's rail and highest midway between them, near the die edge and around
 the SRAMs, which the grid reaches only from their sides.
 
-.. list-table:: Static IR drop of run m2 (commit 8f0bc2e), every SRAM at 3 mW
+.. list-table:: Static IR drop of run n2 (commit 891ba26), every SRAM at 3 mW
    :header-rows: 1
    :widths: 22 16 16 24 22
 
@@ -414,30 +414,32 @@ the SRAMs, which the grid reaches only from their sides.
      - Worst pin (um from the lower left corner)
      - Mean at 1.25 times (mV)
    * - virus, VDD
-     - 11.73
-     - 9.39
-     - (118.5, 128.8)
-     - 4.47
+     - 11.67
+     - 9.34
+     - (123.6, 51.6)
+     - 4.06
    * - virus, VSS
-     - 12.61
-     - 10.08
-     - (5.5, 97.7)
-     - 4.73
+     - 11.68
+     - 9.35
+     - (118.0, 127.4)
+     - 4.22
    * - workload, VDD
-     - 10.22
-     - 8.18
-     - (118.5, 128.8)
-     - 3.72
+     - 11.25
+     - 9.00
+     - (123.6, 51.6)
+     - 3.41
    * - workload, VSS
-     - 11.21
-     - 8.97
-     - (118.6, 129.1)
-     - 3.96
+     - 9.53
+     - 7.63
+     - (118.4, 129.1)
+     - 3.54
 
-At 1.25 times power each bump carries 8.97 to 31.55 mA in the virus run and
-7.53 to 27.59 mA in the workload run. The bumps of the two middle rows carry
+At 1.25 times power each bump carries 12.62 to 27.51 mA in the virus run and
+10.88 to 24.54 mA in the workload run. The bumps of the two middle rows carry
 about twice the current of those on the north and south edges, half of whose
-pads lie off the slice.
+pads lie off the slice. The worst VDD pin of both runs is a clock leaf
+buffer beside the output buffer SRAM, where the grid reaches the macro only
+from its sides.
 
 Hand-off views
 --------------

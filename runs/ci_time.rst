@@ -219,3 +219,14 @@ Two later runs of ``.ci/run`` with an empty HOME, each in a clean clone
 and 1,404 s. Both shared the machine with a detailed routing run of 10
 threads and about 41 GB, so they bound the time from above rather than
 measure it alone.
+
+Run ci5 ran ``.ci/run`` with an empty HOME in a clean clone of commit
+a6ba371, at the default thread counts, while the sign-off command ran at
+``-j 8`` in another clone (one-minute load 3.0 at the start and 7.7 at the
+end, about 9 in between). It passed in 1,186 s (19 min 46 s). The function
+side ended with the mutants check (1,182 s, bench 975 s and coverage 1,047
+s beside it), and the layout side (synthesis to global placement, the early
+sign-off, the floorplan and bump checks) ended before it. This is the first
+run at the default thread counts on a machine that was not also routing, so
+it gives CI's time: about 20 minutes, bound by the function side's bench
+builds.

@@ -424,5 +424,50 @@ from the grid stage.
 
 The tree now meets the 80 ps at every corner with 30 ps to spare at SS, and
 the extraction adds 7.7 ps to the 41.9 ps read at the tree stage, inside the
-10 ps routing budget of ``doc/plan.rst``. The sign-off's port register window
-and clock-pin slew have not been read on it yet.
+10 ps routing budget of ``doc/plan.rst``.
+
+Sign-off of run n2
+------------------
+
+The sign-off command read n2's final database in the same clone (``make
+signoff`` at commit 9cab3b4, whose flow inputs equal those of 891ba26, so
+every stage stayed up to date). Its clock, timing and electrical items, with
+the lines of the report:
+
+::
+
+   PASS  clocks       16 of 16 items passed
+           pass port_skew/func/SS/clk: 0.014807 ns (at most 0.05), gen_lane[0].u_lane.u_input.sample_data[25]$_DFF_P_/CLK at 0.3098, mean 0.295; 0 of 648 port registers over
+           pass slew/func/TT: 58.911 ps (at most 60), gen_lane[0].u_lane.u_datapath.g_tag[5].bank[1]$_DFF_P_/CLK; 0 of 8287 pins over
+   PASS  slack        42 of 42 items passed
+           pass setup/func/SS: 0.002559 ns (at least 0), gen_lane[0].u_lane.u_datapath.u_fir.digits[79]$_DFF_P_/QN to gen_lane[0].u_lane.u_datapath.u_fir.partial[45]$_DFF_P_/D
+           pass hold/func/FF: 0.00415 ns (at least 0), txi_data[206] to u_tx_stage.west_data[206]$_DFF_P_/D
+   PASS  electrical   13 of 13 items passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off item
+     - Run m2 (stock tree)
+     - Run n2 (leaf-level tree)
+   * - setup at SS, functional mode
+     - -42.2 ps, 440 endpoints
+     - +2.6 ps
+   * - hold at FF, worst corner
+     - +5.0 ps
+     - +4.2 ps
+   * - port registers of ``clk`` from the mean, SS (limit 50 ps)
+     - 66.1 ps, 5 of 650 over
+     - 14.8 ps, 0 of 648 over
+   * - clock-pin slew at TT (limit 60 ps)
+     - 51.8 ps
+     - 58.9 ps
+
+The clock-pin slew has 1.1 ps left at TT. Its worst pin is a tag-bank
+register on one of the two leaves that stay over 60 ps at SS on placement
+parasitics. On the final database the spread between the earliest early
+arrival and the latest late arrival of ``clk`` is 84.2 ps at SS with the
+functional derates and 57.7 ps without (``report_clock_latency``), against
+the 49.3 ps between late arrivals that ``make check-layout`` judges. The
+difference is the 5% derate on both ends and the early and late slews,
+which setup and hold analysis carries as variation.
