@@ -12,29 +12,22 @@ transmit bus crosses the block through two flop stages. The first synthesis set
 the lane count to one (see `runs/first_synthesis.rst`), so the block has four
 SRAMs.
 
-The block is **not signed off**. The last whole sign-off is that of run m2
-(commit 8f0bc2e, the RTL as frozen, the stock clock tree and two passes of a
-route ECO): `make signoff` ended `SIGNOFF OPEN` with 26 checks passing, and
-setup at SS (-42.2 ps), the port registers' clock spread and the core clock
-skew (198 ps against 80) missed (`runs/first_full_pass.rst`).
+Run n2 is signed off: `make signoff` on its final database ended `SIGNOFF
+PASS bichir_dfe: 27 passed` (`runs/signoff_n2.txt`). Its build was made from
+an empty build folder in a clean clone at commit 891ba26, and the sign-off
+ran in that clone at commit 9cab3b4, whose flow inputs are the same, so no
+stage was built again. Three own checks of that run (`scan-sim`,
+`power-compare`, `ir-maps`) stopped on a missing clock gate model. With the
+models added at commit 17fc0e9 they pass on the same database. Release 1.0,
+a `make signoff` from an empty build folder at one commit followed by
+`signoff run --release`, has not been made yet (see Release notes).
 
-Since then the misses were taken up at their causes. The worst path classes
-were fixed in the RTL (`runs/rtl_path_fixes.rst`), the clock tree was rebuilt
-at leaf level, with each clock gate copied beside its registers and each
-leaf sized within a 60 ps slew bound (`runs/clock_tree.rst`), the placement
-estimate's wire capacitance was fitted to the extraction
-(`runs/rc_correlation.rst`), and the route ECO's clock edits were replaced
-by a setup repair through sizing and threshold swaps. Run n2 rebuilt the
-design from an empty build folder at commit 891ba26: placement closed at
-+20.2 ps with SLVT at 31.1%, the tree spread all 8,092 `clk` sinks over
-41.9 ps at SS, and detailed routing ended with 0 violations. On the routed
-extraction the core clock skew is 49.6 ps at SS, 40.3 ps at TT and 37.1 ps
-at FF (198.1, 154.1 and 127.7 ps in run m2), and setup read -41.0 ps. After
-three rounds of threshold swaps and two route ECO passes, the flow's own
-timing on the extraction of the final database reads setup +2.6 ps at SS
-and hold +6.3 ps, with SLVT at 32.82%. The GDS, the hand-off views and the
-sign-off of this build are still to run. The open items are
-in `signoff/pending` and below.
+The sign-off's `lock` item is not applicable in a clone without the locked
+limits beside it. It is compared, and passes, in the project's own checkout.
+Run n2's figures are in the table below, and the way there from run m2
+(`SIGNOFF OPEN`, -42.2 ps at SS and 198 ps of clock skew) is in
+`runs/rtl_path_fixes.rst`, `runs/rc_correlation.rst` and
+`runs/clock_tree.rst`.
 
 ![Layout of run n2's final database by design unit](runs/layout.png)
 
@@ -42,23 +35,29 @@ in `signoff/pending` and below.
 
 ## Targets
 
-| Target | Specification | Measured | Run and commit |
+Figures are those of run n2 (commit 891ba26) unless another run is named.
+"Sign-off" is the `signoff` command, and the own checks are the make
+targets named.
+
+| Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.0 GHz, WNS >= 0 | -42.2 ps WNS, -5.60 ns TNS, 440 endpoints (sign-off, m2); path-fixed RTL: +20.2 ps after placement, -4.6 ps after the clock tree, -57.6 ps at global routing (estimates), -41.0 ps over 186 endpoints routed, -9.2 ps after the threshold swaps, +2.6 ps on the final database (flow extraction, not the sign-off, n2) | m2, n2 |
-| Hold, SS and FF | 8 ps uncertainty, slack >= 0 | +5.0 ps at FF, +13.1 ps at TT, +15.0 ps at SS in both modes (sign-off, m2); +6.3 ps at SS and FF on the final database (flow extraction, n2) | m2, n2 |
-| Decision loop | 700 ps at SS | 579 ps register to register (look-ahead form), ideal clocks | p2 |
-| APB clock | 200 MHz | +1,976 ps worst pclk setup slack at global route | g1 |
-| Scan shift | 100 MHz | shift SDC judged by the early sign-off only | p2 |
-| Throughput | 0.99 symbols per lane cycle or more | 1.0000 (bench `+test=workload`) | bench |
-| Full scan | 16 chains balanced within one flop | 16 chains of 510 flip-flops, one lockup latch; `make scan-sim` shifts all 16 on the final netlist | m2 |
-| Outline | 3:2, west to east, 52% utilization | 227.988 x 153.630 um die (223.884 x 149.310 um core), frozen; 53.7% after the ECOs (m2); 48.6% at global routing with the path-fixed RTL (n2) | m2, n2 |
-| Pin edges, layers | samples north, soft south, txi and APB west, txo east; signals M1 to M7 | floorplan check passes; routed on M2 to M7, 0 violations, 817,271 um of wire | p2, m2 |
-| SLVT share | at most 35% of cells | 34.9% (51,625 of 147,924, m2); 31.1% after placement, 32.7% at global routing and 32.82% on the final database (n2) | m2, n2, `make check-layout` |
-| Static IR drop | 3% of 0.7 V per rail at 1.25 x virus power (21 mV), 16.8 mV at placement | sign-off VDD 9.38 mV (1.34%), VSS 10.09 mV (1.44%) at 1.0 x virus power against 2.4%; own maps at 1.25 x: VDD 11.73 mV, VSS 12.61 mV | m2, `make ir-maps` |
-| Clock skew | 80 ps in the core domain | 198.1 ps at SS, 127.7 ps at FF, 154.1 ps at TT on the stock tree (extracted, m2); leaf-level tree: 49.3 ps at SS, 36.8 ps at FF, 40.0 ps at TT on the final database (flow extraction, `make check-layout`, n2), 41.9 ps at SS after the clock tree stage; clock-pin slew 51.8 ps against 60 (sign-off, m2) | m2, n2, `make check-layout` |
-| Virus against workload | virus power above workload power | 38.10 mW against 30.48 mW of cell switching power; sign-off power 90.6 mW on the virus run | m2, `make power-compare` |
-| Coverage | 90% of lines and branches | 99.1% of lines, 98.9% of branches; mutants 28 of 30 and 16 of 20 (whole sign-off, m2); 100% of lines (1,124) and branches (462) at commit 34f585a; mutants 28 of 30 and 19 of 20 in control logic at commit 9578aab, survivors 11, 19 (no output changes) and 110 (function checks of the sign-off) | m2, 34f585a, 9578aab |
-| DRC, LVS, routing | clean | 0 DRC violations in 74 sampled windows, LVS connectivity trace passes, 0 router violations; no slew, capacitance or fanout miss | m2 (whole sign-off) |
+| Core clock, SS 0.63 V 100 C | 1.0 GHz, setup slack >= 0 | +2.6 ps WNS at SS, 0 failing endpoints (+242.4 ps at TT, +294.0 ps at FF), functional mode | sign-off |
+| Hold | 8 ps uncertainty, slack >= 0 | +14.1 ps at SS, +11.6 ps at TT, +4.2 ps at FF, in both modes | sign-off |
+| Decision loop | 700 ps at SS | 540.6 ps register to register (look-ahead form), propagated clocks, slack 307.1 ps | `make check-layout` (commit 4985830) |
+| APB clock | 200 MHz, 150 ps uncertainty | +1,990.9 ps worst `pclk` setup slack at SS; +206.8 ps on the `pclk` to `clk` register paths under their 1 ns maximum delay | sign-off |
+| Scan shift | 100 MHz | +4,892.8 ps setup at SS and +4.2 ps hold at FF in the shift mode | sign-off |
+| Port delays | samples 400 ps, soft outputs 450 ps, transmit bus 550 ps, APB 2.0 ns | every port path meets in both modes at every corner; port registers of `clk` within 14.8 ps of the mean at SS (limit 50 ps) | sign-off |
+| Throughput | 0.99 symbols per lane cycle or more | 1.0000 (bench `+test=workload`) | sign-off |
+| Full scan | 16 chains balanced within one flop | 16 chains of 517 or 518 flip-flops, one lockup latch; `make scan-sim` shifts all 16 on the final netlist | `make scan-sim` |
+| Clock gating | throughout | 663 clock gate cells in the final netlist, the RTL's gates copied beside their registers; equivalence with the RTL passes | sign-off |
+| Outline | 3:2, west to east, 52% utilization at freeze | 227.988 x 153.630 um die (223.884 x 149.310 um core), frozen; 48.7% on the final database | sign-off (`goals`), `make check-layout` |
+| Pin edges, layers | samples north, soft south, txi and APB west, txo east; signals M1 to M7, M8 and M9 power only | floorplan check passes; signals routed on M2 to M7, 0 violations, 0 opens, 0 shorts, 763,228 um of wire | `make check-floorplan`, sign-off |
+| SLVT share | at most 35% of cells | 32.8% (41,502 of 126,462) | `make check-layout` |
+| Static IR drop | 3% of 0.7 V per rail at 1.25 times virus power (21 mV) | 9.36 mV (1.34%) at 1.0 times against the sign-off's 2.4%; own maps at 1.25 times: virus VDD 11.67 mV, VSS 11.68 mV, workload VDD 11.25 mV, VSS 9.53 mV; grid unchanged from the floorplan | sign-off, `make ir-maps`, `make check-layout` |
+| Clock skew | 80 ps in the core domain | 49.3 ps at SS, 40.0 ps at TT, 36.8 ps at FF over all 8,088 `clk` sinks; clock-pin slew 58.9 ps at TT against 60 | `make check-layout`, sign-off |
+| Virus against workload | virus power above workload power | 34.02 mW against 27.39 mW of cell switching power; 81.9 mW for the virus in the sign-off, SRAMs at 3 mW each | `make power-compare`, sign-off |
+| Coverage, mutants | 90% of lines and branches | 100% of lines (1,124) and branches (462); mutants 28 of 30 and 19 of 20 in control logic, survivors 11 and 19 (no output changes) and 110 | sign-off |
+| DRC, LVS | clean | 0 DRC violations in 74 sampled windows of 368, LVS connectivity trace passes (0 opens, 0 shorts) | sign-off |
 
 Runs c1 and g1 came from commit 58b39c4, r2 from 7b4e2a6, e1 from b816082,
 and k1 and e2 from the revision that adds `flow/route_eco.tcl`. Run m1's
@@ -68,7 +67,8 @@ commit 8f0bc2e in the same clone, from the repair pass on (run m1's first
 route ECO pass carried over). Run n1 is a clean clone with an empty build
 folder, built through placement at commit 577e317 and from the clock tree
 on at 236848f (no input of the earlier stages changed between the two).
-Run n2 is another clean clone with an empty build folder at commit 891ba26.
+Run n2 is another clean clone with an empty build folder at commit 891ba26,
+and its sign-off ran in that clone at commit 9cab3b4.
 Runs are listed in `runs/README.rst`, and the first full pass is recorded in
 `runs/first_full_pass.rst`. Figures that rest on the SRAMs' typical-only
 Liberty are estimates.
@@ -127,16 +127,20 @@ check-floorplan` and `check-bump-sources`. Both run to their end, and `make
 ci` fails if either fails. `CI_FLOW_THREADS`, `CI_BENCH_JOBS`,
 `CI_COVERAGE_JOBS` and `CI_MUTANT_JOBS` (6, 1, 2 and 6) set their threads.
 An own check that fails stops `make ci` and `make signoff` only if
-`signoff/pending` has no `own:NAME` row for it. The layout
+`signoff/pending` has no `own:NAME` row for it. `make signoff` runs the own
+checks beside the sign-off command and writes their log to
+`build/flow/logs/own_checks.log`. The layout
 checks take the stage from `LAYOUT_STAGE`, `SCAN_STAGE` and `POWER_STAGE`
 (default `6_final`). Each flow stage reruns only when the content of its
 inputs changes. Build results go to `build/`. From a clean clone `make ci`
-took 23 min on 6 threads (run ci1, `runs/ci_time.rst`), most of it in the
-flow to global placement and the early sign-off, with the mutant check's
-bench build and runs beside them. Detailed routing and the route ECO run
-at `ROUTE_THREADS` (10) whatever `THREADS` is: in run n1 detailed routing
-took 1 h 07 min and peaked at 40.9 GB of the machine's 48, and its memory
-barely follows the thread count (39.0 GB at 12 threads in its first pass).
+took 19 min 46 s at its default thread counts (run ci5,
+`runs/ci_time.rst`), bound by the bench builds of the function checks.
+Detailed routing and the route ECO run
+at `ROUTE_THREADS` (10) whatever `THREADS` is: in run n2 detailed routing
+took 1 h 17 min and peaked at 40.5 GB of the machine's 48, and its memory
+barely follows the thread count (39.0 GB at 12 threads in run n1's first
+pass). From an empty build folder, run n2 took about 5 h from synthesis to
+its final database at 8 threads, and its `make signoff` 1 h 32 min.
 
 The sign-off command's coverage and mutant checks need every listed bench run
 to pass. The `reset_reads` run failed on a known miss until the fix of
@@ -163,37 +167,27 @@ not see it.
 
 ## Open items
 
-- The RTL changed after the freeze (R20 to R25 in `doc/design_review.rst`),
-  and the clock tree, wire estimate and route ECO changed with it. Run n2
-  built that design from an empty build folder through detailed routing (0
-  violations), the threshold swaps and both route ECO passes to the final
-  database; the GDS, the views and `make signoff` have not yet run on it. The
-  last whole sign-off, of run m2 on the frozen RTL, stands in
-  `signoff/pending`.
-- Setup: -42.2 ps at SS in run m2's sign-off. Run n2 read -4.6 ps after the
-  clock tree, short of the +20 ps aimed at, -57.6 ps (TNS -12.06 ns) at
-  global routing, -41.0 ps (186 endpoints) on the extraction of its routed
-  database, -9.2 ps after the threshold swaps, and +2.6 ps (hold +6.3 ps)
-  on the final database, on the flow's extraction; the sign-off has not
-  read it. The worst
+- Release 1.0 has not been made: the run at one commit from an empty build
+  folder, and `signoff run --release`, are still to come.
+- Setup after the clock tree stage was -4.6 ps in run n2, short of the +20
+  ps aimed at, and it read -57.6 ps (TNS -12.06 ns) at global routing and
+  -41.0 ps on the routed extraction, so threshold swaps and two route ECO
+  passes (1 h 44 min) were needed to reach +2.6 ps. The worst
   global-routing paths lose about 50 ps to the clock: the latest leaves are
-  ICGx4 and ICGx5 at the top of their ladder, late at their inputs, which
-  the tree builder delivers (`runs/clock_tree.rst`, trial t5).
-- Clock: the leaf-level tree spreads all 8,092 `clk` sinks over 41.9 ps at
-  SS on placement parasitics (run n2, budget 60 ps) and over 49.3 ps at SS,
-  40.0 ps at TT and 36.8 ps at FF on the extraction of the final database
-  (`make check-layout`). The sign-off's port register window and clock-pin
-  slew have not been read on it. Two leaves still give their pins more than
-  60 ps of slew at SS on placement parasitics (worst 78.9 ps, an ICGx5 on 10
-  registers over 45.9 um).
-- Hold repair needed 2,677 buffers after the clock tree and 267 at global
-  routing in run n2 (5,492 and 370 in run n1 with a 15 ps margin), not the
-  few hundred aimed at. Most remaining hold endpoints are scan hops between
-  registers on different leaves; scan chains ordered by leaf cluster were not
-  tried.
+  ICGx4 and ICGx5 at the top of their ladder, late at their inputs
+  (`runs/clock_tree.rst`, trial t5).
+- Hold repair needed 2,677 buffers after the clock tree, 267 at global
+  routing and 330 in the route ECO, not the few hundred aimed at. Most hold
+  endpoints are scan hops between registers on different leaves. Scan
+  chains ordered by leaf cluster were not tried.
+- The clock-pin slew is 58.9 ps at TT against the sign-off's 60 ps. Two
+  leaves give their pins more than 60 ps at SS on placement parasitics
+  (worst 78.9 ps, an ICGx5 on 10 registers over 45.9 um).
 - The placement estimate's wire capacitance is fitted to run m2's
   extraction, but its resistance is not, and the worst 100 setup endpoints
-  still read 18 ps better than extracted (`runs/rc_correlation.rst`).
+  still read 18 ps better than extracted (`runs/rc_correlation.rst`). The
+  estimate also puts the clock's insertion delay about 60 ps above the
+  extraction (326 against 265.5 ps at SS).
 - Detailed routing of run n1 ended without a message in its second pass at
   12 threads (41.2 GB), at the moment the session's shell ended, and routed
   clean at 10 threads (40.9 GB peak; run n2 40.5 GB). The cause of the first
@@ -202,7 +196,8 @@ not see it.
   holds the sign-off's maximum of 12 runs), so coverage and mutants don't
   see it.
 - DRC ran on 74 sampled windows of 368; the kit has no LVS deck (LVS traces
-  metal to pins) and no antenna rules.
+  metal to pins) and no antenna rules. The SRAMs have typical timing and
+  power views only, so their paths, power and IR share are estimates.
 - With one lane the ports cannot show sample acceptance from the fourth clock
   edge after a core reset, or the miss and bank-choice timing, and the
   sign-off bench may not look inside the design. `make bench-lane-checks`
@@ -231,7 +226,11 @@ not see it.
   predict the store's free cycles and the wait states to the cycle. The cut
   writes of the `reset_apb` run do fail the same inversion applied to the
   whole branch, which also keeps the store request up after the fall.
-- CI took 23 min from a clean clone on 6 threads (run ci1), against the 20
-  minutes aimed at; the flow to global placement sets it.
-- Release 1.0 has not been made: the IR maps, bump table and hand-off views
-  come from run m2's database until the design is routed again.
+
+## Release notes
+
+Release 1.0 is not yet made. When it is, this section names its commit, the
+`make signoff` run from an empty build folder at that commit, and the
+`--release` verdict. The hand-off views that `make views` writes
+(`doc/integration.rst`, Hand-off views) and the IR maps and bump table in
+`runs/` are today those of run n2.
