@@ -9,7 +9,7 @@ rows R20 to R25 from runs that failed after RTL freeze, each the reason for an
 RTL change made since: R20 and R25 from bench runs, R21 to R24 from the setup
 report of run m2, one for each class of paths. Rows R26 to R28 are findings
 of the same runs on the clock tree and the wire estimate, fixed in the flow
-without an RTL change. The last column names the bench run (``+test=...``) or
+without an RTL change, and R29 one of run n2's sign-off on the own checks. The last column names the bench run (``+test=...``) or
 flow run that covers each row.
 
 .. list-table::
@@ -293,3 +293,14 @@ flow run that covers each row.
        delay buffer ahead of it.
      - run n2 (clock_tree.rst): 49.6, 40.3 and 37.1 ps of skew at SS, TT and
        FF on the routed extraction
+   * - R29
+     - The own checks ``scan-sim``, ``power-compare`` and ``ir-maps`` of run
+       n2's sign-off stopped in Verilator (MODMISSING on
+       ``ICGx5_ASAP7_75t_L``): the netlist simulations had a model for
+       ``ICGx1_ASAP7_75t_L`` only, and the leaf sizing uses ICGx1 to ICGx5.
+     - moderate
+     - The simulations take a model of every clock gate cell in the kit's
+       Liberty, written from the ICGx1 model by
+       ``scripts/clock_gate_models.py``.
+     - run n2's final database: ``make scan-sim`` (16 chains), ``make
+       power-compare``, ``make ir-maps``

@@ -21,9 +21,9 @@ $(SIM_BUILD)/cells.v: $(CELL_LIBERTY)
 # Models of the other clock gate sizes and flavours that the clock tree uses
 CLOCK_GATE_MODELS = $(SIM_BUILD)/clock_gates.v
 
-$(CLOCK_GATE_MODELS): $(CELL_LIBERTY) scripts/clock_gate_models.py
+$(CLOCK_GATE_MODELS): rtl/models/ICGx1_ASAP7_75t_L.v $(CELL_LIBERTY) scripts/clock_gate_models.py
 	@mkdir -p $(@D)
-	python3 scripts/clock_gate_models.py $@ --skip ICGx1_ASAP7_75t_L $(CELL_LIBERTY)
+	python3 scripts/clock_gate_models.py $@ rtl/models/ICGx1_ASAP7_75t_L.v $(CELL_LIBERTY)
 
 # Scan chains and netlist of a stage database, by default the final one
 # The database is read as it stands and is not a prerequisite, so that a

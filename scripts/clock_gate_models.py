@@ -4,11 +4,16 @@ import gzip
 import re
 import sys
 
-output, liberty_files = sys.argv[1], sys.argv[2:]
-skipped = set()
-while liberty_files and liberty_files[0] == "--skip":
-    skipped.add(liberty_files[1])
-    liberty_files = liberty_files[2:]
+output, template_file, liberty_files = sys.argv[1], sys.argv[2], sys.argv[3:]
+
+# take the model of one clock gate as the template of the others
+with open(template_file) as template:
+    model = template.read()
+match = re.search(r"^module\s+(\w+)", model, re.MULTILINE)
+if not match:
+    sys.exit(f"clock gate models: no module in {template_file}")
+modelled = match.group(1)
+body = model[match.start():]
 
 # collect the clock gate cells of every Liberty file
 names = set()
@@ -16,31 +21,13 @@ for path in liberty_files:
     opener = gzip.open if path.endswith(".gz") else open
     with opener(path, "rt") as liberty:
         names.update(re.findall(r'^\s*cell\s*\(\s*"?(ICG\w+?)"?\s*\)', liberty.read(), re.MULTILINE))
-names -= skipped
+names.discard(modelled)
 if not names:
-    sys.exit(f"clock gate models: no clock gate cell in {len(liberty_files)} Liberty files")
+    sys.exit(f"clock gate models: no clock gate cell other than {modelled} in {len(liberty_files)} Liberty files")
 
-# write one latch-and-AND model per cell, as rtl/models has for ICGx1
+# write the template once per cell under the cell's name
 with open(output, "w") as models:
-    models.write(f"// Clock gate models written by {sys.argv[0]} from the kit's Liberty\n")
+    models.write(f"// Clock gate models written by {sys.argv[0]} from {template_file} and the kit's Liberty\n")
     for name in sorted(names):
-        models.write(f"""
-module {name} (
-  output wire GCLK,
-  input  wire ENA,
-  input  wire SE,
-  input  wire CLK
-);
-
-  reg enable_latch;
-
-  always @(CLK or ENA or SE) begin
-    if (!CLK)
-      enable_latch = ENA | SE;
-  end
-
-  assign GCLK = CLK & enable_latch;
-
-endmodule
-""")
-print(f"clock gate models: {len(names)} cells to {output}")
+        models.write("\n" + body.replace(modelled, name, 1))
+print(f"clock gate models: {len(names)} cells like {modelled} to {output}")
