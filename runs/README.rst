@@ -233,6 +233,16 @@ without macros unless marked.
      - 15,730
      - 137,518
      - ``make ci`` from a clean clone of 4c9142c in 1,387 s on 6 threads, function checks and flow side by side; function checks, early sign-off and floorplan check pass; the same figures as run ci0, which timed the old ``make ci`` part by part (ci_time.rst)
+   * - ci5
+     - 1
+     - global placement
+     - -120.3
+     - -31.47
+     -
+     -
+     - 14,413
+     - 121,613
+     - ``.ci/run`` with an empty HOME from a clean clone of a6ba371 at the default thread counts, beside a sign-off run: passed in 1,186 s; function checks, early sign-off, floorplan and bump checks pass; global placement as in run n2 (ci_time.rst)
    * - x1
      - 1
      - global placement
