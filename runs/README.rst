@@ -313,7 +313,6 @@ without macros unless marked.
      - 14,971
      - 126,462
      - commit 891ba26, 8 threads (routing 10); placement +20.2 ps, SLVT 31.1%; tree spread 41.9 ps at SS, 249 delay buffers; -4.6 ps and 2,677 hold buffers after the clock tree, -57.6 ps (TNS -12.06 ns) and 267 hold buffers at global routing; 0 violations after 8 passes (1 h 17 min, 762,849 um, 40.5 GB); on the routed extraction setup -41.0 ps over 186 endpoints (TNS -2.49 ns), hold -0.3 ps, clk skew 49.6/40.3/37.1 ps at SS/TT/FF; threshold swaps -9.2 ps; route ECO passes (330 and 0 hold buffers, 1,076 and 288 nets routed again, 0 violations) and two more swap rounds; the row's slack is the flow's extraction of the final database, its cell count that of the threshold swaps (fill excluded) and its area that of global routing; SLVT 32.82%, 763,228 um; sign-off at commit 9cab3b4 in the same clone: SIGNOFF PASS, 27 checks, setup +2.6 ps at SS, hold +4.2 ps at FF, port registers within 14.8 ps, clock-pin slew 58.9 ps at TT, IR 9.36 mV at 1.0 times (signoff_n2.txt, clock_tree.rst)
-
    * - ci5
      - 1
      - global placement
@@ -324,6 +323,7 @@ without macros unless marked.
      - 14,413
      - 121,613
      - ``.ci/run`` with an empty HOME from a clean clone of a6ba371 at the default thread counts, beside a sign-off run: passed in 1,186 s; function checks, early sign-off, floorplan and bump checks pass; global placement as in run n2 (ci_time.rst)
+
 Layout pictures
 ---------------
 
