@@ -230,3 +230,7 @@ sign-off, the floorplan and bump checks) ended before it. This is the first
 run at the default thread counts on a machine that was not also routing, so
 it gives CI's time: about 20 minutes, bound by the function side's bench
 builds.
+
+Run ci7 ran the same way at commit 6a189da while the release build ran its
+placement and clock tree stages at 8 threads in another clone, and passed in
+1,196 s (19 min 56 s).
