@@ -57,7 +57,7 @@ targets named.
 | Clock skew | 80 ps in the core domain | 49.3 ps at SS, 40.0 ps at TT, 36.8 ps at FF over all 8,088 `clk` sinks; clock-pin slew 58.9 ps at TT against 60 | `make check-layout`, sign-off |
 | Virus against workload | virus power above workload power | 34.02 mW against 27.39 mW of cell switching power; 81.9 mW for the virus in the sign-off, SRAMs at 3 mW each | `make power-compare`, sign-off |
 | Coverage, mutants | 90% of lines and branches | 100% of lines (1,124) and branches (462); mutants 28 of 30 and 19 of 20 in control logic, survivors 11 and 19 (no output changes) and 110 | sign-off |
-| DRC, LVS | clean | 0 DRC violations in 74 sampled windows of 368, LVS connectivity trace passes (0 opens, 0 shorts) | sign-off |
+| DRC, LVS | clean | 0 DRC violations in 74 sampled windows of 368, and in two more draws of 74 (`--only drc --seed 2` and `--seed 3`, which may overlap); LVS connectivity trace passes (0 opens, 0 shorts) | sign-off |
 
 Runs c1 and g1 came from commit 58b39c4, r2 from 7b4e2a6, e1 from b816082,
 and k1 and e2 from the revision that adds `flow/route_eco.tcl`. Run m1's
@@ -195,8 +195,9 @@ not see it.
 - `reset_reads` passes since R25 but runs outside `design.json` (the list
   holds the sign-off's maximum of 12 runs), so coverage and mutants don't
   see it.
-- DRC ran on 74 sampled windows of 368; the kit has no LVS deck (LVS traces
-  metal to pins) and no antenna rules. The SRAMs have typical timing and
+- DRC ran on sampled windows only: 74 of 368 in the sign-off, and two more
+  draws of 74 on run n2's GDS, all clean. The kit has no LVS deck (LVS
+  traces metal to pins) and no antenna rules. The SRAMs have typical timing and
   power views only, so their paths, power and IR share are estimates.
 - With one lane the ports cannot show sample acceptance from the fourth clock
   edge after a core reset, or the miss and bank-choice timing, and the
