@@ -177,8 +177,10 @@ not see it.
   ICGx4 and ICGx5 at the top of their ladder, late at their inputs
   (`runs/clock_tree.rst`, trial t5).
 - Hold repair needed 2,677 buffers after the clock tree, 267 at global
-  routing and 330 in the route ECO, not the few hundred aimed at. Most hold
-  endpoints are scan hops between registers on different leaves. Scan
+  routing and 330 in the route ECO, not the few hundred aimed at. The final
+  database holds 3,284 hold buffers in 2,587 chains: 1,633 chains end at a
+  scan input, 612 at a gate input, 307 at a flip-flop's D pin and 100 at
+  SRAM inputs. The scan hops join registers on different leaves. Scan
   chains ordered by leaf cluster were not tried.
 - The clock-pin slew is 58.9 ps at TT against the sign-off's 60 ps. Two
   leaves give their pins more than 60 ps at SS on placement parasitics
