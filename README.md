@@ -178,7 +178,8 @@ not see it.
   (`runs/clock_tree.rst`, trial t5).
 - Hold repair needed 2,677 buffers after the clock tree, 267 at global
   routing and 330 in the route ECO, not the few hundred aimed at. The final
-  database holds 3,284 hold buffers in 2,587 chains: 1,633 chains end at a
+  database holds 3,284 hold buffers in 2,587 chains
+  (`scripts/hold_buffers.tcl`): 1,633 chains end at a
   scan input, 612 at a gate input, 307 at a flip-flop's D pin and 100 at
   SRAM inputs. The scan hops join registers on different leaves. Scan
   chains ordered by leaf cluster were not tried.
