@@ -12,15 +12,17 @@ transmit bus crosses the block through two flop stages. The first synthesis set
 the lane count to one (see `runs/first_synthesis.rst`), so the block has four
 SRAMs.
 
-Run n2 is signed off: `make signoff` on its final database ended `SIGNOFF
-PASS bichir_dfe: 27 passed` (`runs/signoff_n2.txt`). Its build was made from
-an empty build folder in a clean clone at commit 891ba26, and the sign-off
-ran in that clone at commit 9cab3b4, whose flow inputs are the same, so no
-stage was built again. Three own checks of that run (`scan-sim`,
-`power-compare`, `ir-maps`) stopped on a missing clock gate model. With the
-models added at commit 17fc0e9 they pass on the same database. Release 1.0,
-a `make signoff` from an empty build folder at one commit followed by
-`signoff run --release`, has not been made yet (see Release notes).
+The sign-off command passes on run n2: `make signoff` on its final
+database ended `SIGNOFF PASS bichir_dfe: 27 passed` (`runs/signoff_n2.txt`).
+Its build was made from an empty build folder in a clean clone at commit
+891ba26, and the sign-off ran in that clone at commit 9cab3b4, whose flow
+inputs are the same, so no stage was built again. Three own checks of that
+run (`scan-sim`, `power-compare`, `ir-maps`) stopped on a missing clock gate
+model. With the models added at commit 17fc0e9 they pass on the same
+database. The block counts as signed off once one `make signoff` from a
+clean checkout with an empty build folder gives `SIGNOFF PASS` with every
+own check passing. That run is release 1.0's, which has not been made yet
+(see Release notes).
 
 The sign-off's `lock` item is not applicable in a clone without the locked
 limits beside it. It is compared, and passes, in the project's own checkout.
