@@ -7,7 +7,10 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD ?= build/flow
 THREADS ?= 8
 LANES ?= 1
-export FLOW_HOME FLOW_BUILD
+# Scan chain order in the clock tree stage: location (the scan stage's
+# chains, as release 1.0 was built) or leaf (doc/plan.rst, Modes and scan)
+SCAN_ORDER ?= location
+export FLOW_HOME FLOW_BUILD SCAN_ORDER
 
 LOGS = $(FLOW_BUILD)/logs
 OPENROAD = openroad -threads $(THREADS) -no_init -exit
@@ -87,8 +90,8 @@ $(FLOW_BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.md5
 	@mkdir -p $(LOGS)
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_floorplan.log
 
-$(STAMPS)/scan.md5: $(FLOW_BUILD)/3_pdn.odb flow/scan.tcl $(STAGE_SCRIPTS) FORCE
-	$(call update_stamp,$(FLOW_BUILD)/3_pdn.odb flow/scan.tcl $(STAGE_SCRIPTS))
+$(STAMPS)/scan.md5: $(FLOW_BUILD)/3_pdn.odb flow/scan.tcl flow/scan_order.tcl $(STAGE_SCRIPTS) FORCE
+	$(call update_stamp,$(FLOW_BUILD)/3_pdn.odb flow/scan.tcl flow/scan_order.tcl $(STAGE_SCRIPTS))
 
 $(FLOW_BUILD)/4_scan.odb: $(STAMPS)/scan.md5
 	$(OPENROAD) flow/scan.tcl 2>&1 | tee $(LOGS)/4_scan.log
@@ -106,8 +109,14 @@ $(STAMPS)/place.md5: $(FLOW_BUILD)/5_1_global_place.odb flow/place.tcl $(STAGE_S
 $(FLOW_BUILD)/5_place.odb: $(STAMPS)/place.md5
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/5_place.log
 
-$(STAMPS)/cts.md5: $(FLOW_BUILD)/5_place.odb flow/cts.tcl flow/clock_leaves.tcl flow/test_controls.tcl $(STAGE_SCRIPTS) FORCE
-	$(call update_stamp,$(FLOW_BUILD)/5_place.odb flow/cts.tcl flow/clock_leaves.tcl flow/test_controls.tcl $(STAGE_SCRIPTS))
+# The scan order's setting, as a file whose content the clock tree stamp reads
+$(STAMPS)/scan_order.txt: FORCE
+	@mkdir -p $(STAMPS)
+	@echo "$(SCAN_ORDER)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(STAMPS)/cts.md5: $(FLOW_BUILD)/5_place.odb flow/cts.tcl flow/clock_leaves.tcl flow/scan_order.tcl flow/test_controls.tcl $(STAMPS)/scan_order.txt $(STAGE_SCRIPTS) FORCE
+	$(call update_stamp,$(FLOW_BUILD)/5_place.odb flow/cts.tcl flow/clock_leaves.tcl flow/scan_order.tcl flow/test_controls.tcl $(STAMPS)/scan_order.txt $(STAGE_SCRIPTS))
 
 $(FLOW_BUILD)/6_1_cts.odb: $(STAMPS)/cts.md5
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/6_1_cts.log

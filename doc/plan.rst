@@ -440,11 +440,27 @@ Modes and scan
      - ``test_mode`` = 1, ``scan_en`` = 1, both clock ports driven at 100 MHz
        by the tester
 
-Full scan uses 16 chains, stitched by location after synthesis. Of the 8,158
-flip-flops, the four of the two reset synchronizers stay off the chains, and the
-other 8,154 give ten chains of 510 and six of 509. The 203 ``pclk`` registers
-lead chain 0, which continues into core registers behind the one lockup latch.
-No chain ends on the first stage of a synchronizer.
+Full scan uses 16 chains, stitched by location after synthesis. Of the 8,286
+flip-flops of run n2, the four of the two reset synchronizers stay off the
+chains, and the other 8,282 give ten chains of 518 and six of 517 (its scan
+stage log). The 203 ``pclk`` registers lead chain 0, which continues into core
+registers behind the one lockup latch. No chain ends on the first stage of a
+synchronizer.
+
+The chains are stitched before global placement, when the clock leaves do not
+exist yet, so a chain passes from one leaf to another at most hops: 5,225 of
+the 8,079 ``clk`` hops of run n2 join flops of two leaves, and about a quarter
+of those miss the hold margin before repair, because leaves differ by up to 45
+ps at the clock tree stage. No hop inside one leaf missed it. With
+``SCAN_ORDER=leaf``, the clock tree stage therefore stitches the ``clk`` flops
+again once each hangs on its leaf (``flow/scan_order.tcl``): each chain keeps
+its length, chain 0 keeps its ``pclk`` flops and lockup latch, the leaves are
+cut into 16 bands from south to north, each band a loop from the west edge,
+and each leaf's flops follow one another from the nearest. A hop over 10 um
+gets a buffer beside its driver, because placement saw the old order and not
+the new far hops. ``runs/scan_order.rst`` records the trials. Release 1.0 was
+built with the default, ``SCAN_ORDER=location``, which keeps the scan stage's
+chains.
 
 Ports
 -----

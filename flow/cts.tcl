@@ -2,6 +2,7 @@
 
 source flow/setup.tcl
 source flow/clock_leaves.tcl
+source flow/scan_order.tcl
 open_stage $build_dir/5_place.odb
 read_constraints
 source flow/test_controls.tcl
@@ -86,6 +87,17 @@ foreach port {clk pclk} {
     incr index
   }
   puts "cts: $port drives [llength $registers] registers and [llength $macros] SRAM clock pins through $index leaf buffers"
+}
+
+# With SCAN_ORDER=leaf, order the scan chains by leaf, so that few shift hops
+# cross between leaves and need hold buffers, and buffer the hops over 10 um
+# (doc/plan.rst, Modes and scan). Connected straight, the new far hops of
+# trial t6 loaded functional nets and cost 7 ps of setup after the tree. The
+# default keeps the chains of the scan stage, as release 1.0 was built.
+if {[info exists ::env(SCAN_ORDER)] && $::env(SCAN_ORDER) eq "leaf"} {
+  order_chains_by_leaf $block $dbu 10.0
+} elseif {[info exists ::env(SCAN_ORDER)] && $::env(SCAN_ORDER) ne "location"} {
+  error "cts: SCAN_ORDER is $::env(SCAN_ORDER), not location or leaf"
 }
 connect_supplies
 detailed_placement

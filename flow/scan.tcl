@@ -1,6 +1,7 @@
 # BICHIR-DFE scan insertion
 
 source flow/setup.tcl
+source flow/scan_order.tcl
 open_stage $build_dir/3_pdn.odb
 read_constraints
 set block [ord::get_db_block]
@@ -63,28 +64,13 @@ set core_flops [scan_flops clk]
 set total [expr {[llength $apb_flops] + [llength $core_flops]}]
 puts "scan: [llength $apb_flops] pclk and [llength $core_flops] clk scan flip-flops"
 
-# Order a group of flops as a loop that starts and ends at the west edge
-# The upper half of the group runs east and the lower half comes back west.
-proc west_loop {flops} {
-  set keyed {}
-  foreach flop $flops {
-    lassign [$flop getLocation] x y
-    lappend keyed [list $flop $x $y]
-  }
-  set keyed [lsort -integer -index 2 $keyed]
-  set half [expr {[llength $keyed] / 2}]
-  set lower [lsort -integer -decreasing -index 1 [lrange $keyed 0 [expr {$half - 1}]]]
-  set upper [lsort -integer -index 1 [lrange $keyed $half end]]
-  return [lmap item [concat $upper $lower] {lindex $item 0}]
-}
-
 # Split into 16 chains that differ by one flop at most
 # The pclk flops lead the first chain, which carries on into clk flops behind
 # a lockup latch. The clk flops are cut into bands from south to north, each
 # band a chain.
 set base [expr {$total / $chain_count}]
 set extra [expr {$total % $chain_count}]
-set apb_order [west_loop $apb_flops]
+set apb_order [west_loop [placed $apb_flops]]
 set core_by_height [lsort -command {apply {{a b} {
   expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}
 }}} $core_flops]
@@ -96,14 +82,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set apb_part [lrange $apb_order $apb_next [expr {$apb_next + $length - 1}]]
   incr apb_next [llength $apb_part]
   set core_length [expr {$length - [llength $apb_part]}]
-  set core_part [west_loop [lrange $core_by_height $core_next [expr {$core_next + $core_length - 1}]]]
+  set core_part [west_loop [placed [lrange $core_by_height $core_next [expr {$core_next + $core_length - 1}]]]]
   incr core_next $core_length
   lappend chains [list $apb_part $core_part]
-}
-
-# Keep chain ends off synchronizer first stages
-proc first_stage {inst} {
-  return [regexp {u_sync_[^.]*\.stage_1} [$inst getName]]
 }
 
 # Connect a port to its net, creating one for a port that drives nothing
@@ -116,17 +97,6 @@ proc port_net {name} {
   if {$net eq "NULL"} {
     set net [odb::dbNet_create [ord::get_db_block] $name]
     $bterm connect $net
-  }
-  return $net
-}
-
-# Give an output pin a net
-proc output_net {inst pin} {
-  set iterm [$inst findITerm $pin]
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] [$inst getName]_$pin]
-    $iterm connect $net
   }
   return $net
 }

@@ -323,6 +323,16 @@ without macros unless marked.
      - 14,413
      - 121,613
      - ``.ci/run`` with an empty HOME from a clean clone of a6ba371 at the default thread counts, beside a sign-off run: passed in 1,186 s; function checks, early sign-off, floorplan and bump checks pass; global placement as in run n2 (ci_time.rst)
+   * - t6, t7
+     - 1
+     - clock tree stage (t6), and global routing (t7), on run rel1's placement
+     - -1.0
+     - -0.002
+     - +3.9
+     - 0
+     - 14,936
+     - 125,467
+     - scan chains ordered by clock leaf in the clock tree stage (``SCAN_ORDER=leaf``), 6 threads; t6 with the new hops connected straight: -12.0 ps (TNS -0.64 ns) and 1,418 hold buffers after the tree; t7 with hops over 10 um buffered (738): the row's figures after the tree, 1,424 hold buffers against rel1's 2,677 (95 chains at scan inputs against 1,287), then at global routing -63.0 ps (TNS -10.63 ns), hold +2.0 ps and 77 hold buffers against rel1's 267, SLVT 33.4%; not routed (scan_order.rst)
 
 Layout pictures
 ---------------
