@@ -10,7 +10,10 @@ specification and the floorplan in the *BICHIR-DFE plan*.
 
 Every figure below that comes from a layout is from run n2, built from an
 empty build folder at commit 891ba26, whose sign-off is recorded in
-``runs/clock_tree.rst``. The same make targets write them for any later run.
+``runs/clock_tree.rst``. Release 1.0 (commit a752d95) was built again from
+an empty build folder in run rel1, whose final database, GDS and sign-off
+figures equal run n2's (``runs/signoff_rel1.txt``), so these figures are
+release 1.0's. The same make targets write them for any later run.
 
 Placement and bumps
 -------------------

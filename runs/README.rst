@@ -323,6 +323,16 @@ without macros unless marked.
      - 14,413
      - 121,613
      - ``.ci/run`` with an empty HOME from a clean clone of a6ba371 at the default thread counts, beside a sign-off run: passed in 1,186 s; function checks, early sign-off, floorplan and bump checks pass; global placement as in run n2 (ci_time.rst)
+   * - rel1
+     - 1
+     - release 1.0: synthesis to the final database, GDS, views, own checks and sign-off in one ``make signoff`` from an empty build folder: SIGNOFF PASS
+     - +2.6
+     - 0
+     - +6.3
+     - 0
+     - 14,971
+     - 126,462
+     - columns as in run n2's row; clean clone of release commit a752d95 beside the locked limits, 8 threads (routing 10); every stage as in run n2 (placement +20.2 ps, tree spread 41.9 ps, 2,677 and 267 hold buffers, 0 routing violations, 762,849 um after detailed routing); stopped by hand at the start of the second route ECO pass and resumed; final database and GDS equal to run n2's byte for byte; sign-off SIGNOFF PASS with 29 checks (lock compared, record equal to n2's figures), setup +2.6 ps at SS, hold +4.2 ps at FF; all seven own checks pass; then ``signoff run --release`` in the same clone: SIGNOFF PASS, 29 checks, 92 min (signoff_rel1.txt)
    * - t6, t7
      - 1
      - clock tree stage (t6), and global routing (t7), on run rel1's placement
@@ -333,6 +343,16 @@ without macros unless marked.
      - 14,936
      - 125,467
      - scan chains ordered by clock leaf in the clock tree stage (``SCAN_ORDER=leaf``), 6 threads; t6 with the new hops connected straight: -12.0 ps (TNS -0.64 ns) and 1,418 hold buffers after the tree; t7 with hops over 10 um buffered (738): the row's figures after the tree, 1,424 hold buffers against rel1's 2,677 (95 chains at scan inputs against 1,287), then at global routing -63.0 ps (TNS -10.63 ns), hold +2.0 ps and 77 hold buffers against rel1's 267, SLVT 33.4%; not routed (scan_order.rst)
+   * - ci8
+     - 1
+     - global placement
+     - -120.3
+     - -31.47
+     -
+     -
+     - 14,413
+     - 121,613
+     - ``.ci/run`` with an empty HOME from a clean clone of f95ee14 (the scan order change) at the default thread counts, beside release 1.0's ``--release`` run: passed in 1,411 s; scan stage database equal to rel1's (ci_time.rst)
 
 Layout pictures
 ---------------

@@ -234,3 +234,11 @@ builds.
 Run ci7 ran the same way at commit 6a189da while the release build ran its
 placement and clock tree stages at 8 threads in another clone, and passed in
 1,196 s (19 min 56 s).
+
+Run ci8 ran the same way at commit f95ee14, which adds the scan order of the
+clock tree stage and moves the scan stage's procedures into
+``flow/scan_order.tcl``, while release 1.0's ``signoff run --release`` ran at
+``-j 8`` in another clone (one-minute load 8 to 10). It passed in 1,411 s
+(23 min 31 s). Its scan stage wrote a ``4_scan.odb`` equal byte for byte to
+run rel1's, and global placement read -120.3 ps as in runs n2 and rel1. The
+shared machine makes this an upper bound, as for ci3 and ci4.

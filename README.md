@@ -12,32 +12,34 @@ transmit bus crosses the block through two flop stages. The first synthesis set
 the lane count to one (see `runs/first_synthesis.rst`), so the block has four
 SRAMs.
 
-The sign-off command passes on run n2: `make signoff` on its final
-database ended `SIGNOFF PASS bichir_dfe: 27 passed` (`runs/signoff_n2.txt`).
-Its build was made from an empty build folder in a clean clone at commit
-891ba26, and the sign-off ran in that clone at commit 9cab3b4, whose flow
-inputs are the same, so no stage was built again. Three own checks of that
-run (`scan-sim`, `power-compare`, `ir-maps`) stopped on a missing clock gate
-model. With the models added at commit 17fc0e9 they pass on the same
-database. The block counts as signed off once one `make signoff` from a
-clean checkout with an empty build folder gives `SIGNOFF PASS` with every
-own check passing. That run is release 1.0's, which has not been made yet
-(see Release notes).
+Release 1.0 (commit a752d95) is signed off. In run rel1, a clean clone of
+that commit beside the specification's locked limits, with an empty build
+folder, one `make signoff THREADS=8` built the block from synthesis to the
+final database, GDS and views, and ended `SIGNOFF PASS bichir_dfe: 29 passed`
+(not applicable: frozen, antenna, rebuilt, levels, faults) with every own
+check passing (`runs/signoff_rel1.txt`). Then `signoff run signoff/bichir_dfe.toml --release` in the same
+clone ended `SIGNOFF PASS bichir_dfe: 29 passed`, nothing open. The lock item was
+compared there and passed, and the record item found every figure equal to
+those of run n2 in `runs/signoff.csv`. Run rel1's final database and GDS are
+equal byte for byte to run n2's (same md5), and its sign-off report carries
+the same figures.
 
 The sign-off's `lock` item is not applicable in a clone without the locked
-limits beside it. It is compared, and passes, in the project's own checkout.
-Run n2's figures are in the table below, and the way there from run m2
+limits beside it. It is compared, and passes, in the project's own checkout
+and in run rel1. Run rel1's figures are in the table below, and the way
+there from run m2
 (`SIGNOFF OPEN`, -42.2 ps at SS and 198 ps of clock skew) is in
 `runs/rtl_path_fixes.rst`, `runs/rc_correlation.rst` and
 `runs/clock_tree.rst`.
 
-![Layout of run n2's final database by design unit](runs/layout.png)
+![Layout of the final database by design unit](runs/layout.png)
 
-*Run n2's final database (`make picture`): standard cells coloured by the design unit of the registers they connect to, the four SRAMs by role, M8 and M9 straps as thin lines, bumps as discs.*
+*Run n2's final database, which run rel1 rebuilt byte for byte (`make picture`): standard cells coloured by the design unit of the registers they connect to, the four SRAMs by role, M8 and M9 straps as thin lines, bumps as discs.*
 
 ## Targets
 
-Figures are those of run n2 (commit 891ba26) unless another run is named.
+Figures are those of run rel1 (release 1.0, commit a752d95) unless another
+run is named; run n2's sign-off gave the same figures.
 "Sign-off" is the `signoff` command, and the own checks are the make
 targets named.
 
@@ -45,7 +47,7 @@ targets named.
 |---|---|---|---|
 | Core clock, SS 0.63 V 100 C | 1.0 GHz, setup slack >= 0 | +2.6 ps WNS at SS, 0 failing endpoints (+242.4 ps at TT, +294.0 ps at FF), functional mode | sign-off |
 | Hold | 8 ps uncertainty, slack >= 0 | +14.1 ps at SS, +11.6 ps at TT, +4.2 ps at FF, in both modes | sign-off |
-| Decision loop | 700 ps at SS | 540.6 ps register to register (look-ahead form), propagated clocks, slack 307.1 ps | `make check-layout` (commit 4985830) |
+| Decision loop | 700 ps at SS | 540.6 ps register to register (look-ahead form), propagated clocks, slack 307.1 ps | `make check-layout` |
 | APB clock | 200 MHz, 150 ps uncertainty | +1,990.9 ps worst `pclk` setup slack at SS; +206.8 ps on the `pclk` to `clk` register paths under their 1 ns maximum delay | sign-off |
 | Scan shift | 100 MHz | +4,892.8 ps setup at SS and +4.2 ps hold at FF in the shift mode | sign-off |
 | Port delays | samples 400 ps, soft outputs 450 ps, transmit bus 550 ps, APB 2.0 ns | every port path meets in both modes at every corner; port registers of `clk` within 14.8 ps of the mean at SS (limit 50 ps) | sign-off |
@@ -59,7 +61,7 @@ targets named.
 | Clock skew | 80 ps in the core domain | 49.3 ps at SS, 40.0 ps at TT, 36.8 ps at FF over all 8,088 `clk` sinks; clock-pin slew 58.9 ps at TT against 60 | `make check-layout`, sign-off |
 | Virus against workload | virus power above workload power | 34.02 mW against 27.39 mW of cell switching power; 81.9 mW for the virus in the sign-off, SRAMs at 3 mW each | `make power-compare`, sign-off |
 | Coverage, mutants | 90% of lines and branches | 100% of lines (1,124) and branches (462); mutants 28 of 30 and 19 of 20 in control logic, survivors 11 and 19 (no output changes) and 110 | sign-off |
-| DRC, LVS | clean | 0 DRC violations in 74 sampled windows of 368, and in two more draws of 74 (`--only drc --seed 2` and `--seed 3`, which may overlap); LVS connectivity trace passes (0 opens, 0 shorts) | sign-off |
+| DRC, LVS | clean | 0 DRC violations in 74 sampled windows of 368, and in two more draws of 74 on run n2's equal GDS (`--only drc --seed 2` and `--seed 3`, which may overlap); LVS connectivity trace passes (0 opens, 0 shorts) | sign-off |
 
 Runs c1 and g1 came from commit 58b39c4, r2 from 7b4e2a6, e1 from b816082,
 and k1 and e2 from the revision that adds `flow/route_eco.tcl`. Run m1's
@@ -70,7 +72,9 @@ route ECO pass carried over). Run n1 is a clean clone with an empty build
 folder, built through placement at commit 577e317 and from the clock tree
 on at 236848f (no input of the earlier stages changed between the two).
 Run n2 is another clean clone with an empty build folder at commit 891ba26,
-and its sign-off ran in that clone at commit 9cab3b4.
+and its sign-off ran in that clone at commit 9cab3b4. Run rel1 is a clean
+clone of release commit a752d95 with an empty build folder, built and signed
+off by one `make signoff`.
 Runs are listed in `runs/README.rst`, and the first full pass is recorded in
 `runs/first_full_pass.rst`. Figures that rest on the SRAMs' typical-only
 Liberty are estimates.
@@ -111,6 +115,7 @@ in `$FLOW_HOME`, Yosys with read_slang, OpenROAD, Verilator and Icarus Verilog.
     make eco             # extraction and a third round of threshold swaps: the final database
     make gds views       # GDS, LEF, netlists, SDC, SPEF and a Liberty model per corner
     make signoff         # everything above, the own checks and the whole sign-off
+    make cts SCAN_ORDER=leaf   # the clock tree stage with the scan chains ordered by leaf (default: location)
     make check-layout    # SLVT share, utilization, grid against the floorplan, skew at SS, FF and TT, decision loop at SS
     make scan-sim        # shift through all 16 chains of the stage's netlist
     make xcheck          # four-state simulation: no control output unknown after reset
@@ -142,7 +147,11 @@ at `ROUTE_THREADS` (10) whatever `THREADS` is: in run n2 detailed routing
 took 1 h 17 min and peaked at 40.5 GB of the machine's 48, and its memory
 barely follows the thread count (39.0 GB at 12 threads in run n1's first
 pass). From an empty build folder, run n2 took about 5 h from synthesis to
-its final database at 8 threads, and its `make signoff` 1 h 32 min.
+its final database at 8 threads, and its `make signoff` 1 h 32 min. Run
+rel1 took 4 h 10 min to its final database (in two sittings: stopped by hand
+at the start of the second route ECO pass and resumed 20 minutes later), and
+its views, own checks and sign-off 2 h 13 min more beside two clock tree
+trials.
 
 The sign-off command's coverage and mutant checks need every listed bench run
 to pass. The `reset_reads` run failed on a known miss until the fix of
@@ -169,9 +178,7 @@ not see it.
 
 ## Open items
 
-- Release 1.0 has not been made: the run at one commit from an empty build
-  folder, and `signoff run --release`, are still to come.
-- Setup after the clock tree stage was -4.6 ps in run n2, short of the +20
+- Setup after the clock tree stage was -4.6 ps in runs n2 and rel1, short of the +20
   ps aimed at, and it read -57.6 ps (TNS -12.06 ns) at global routing and
   -41.0 ps on the routed extraction, so threshold swaps and two route ECO
   passes (1 h 44 min) were needed to reach +2.6 ps. The worst
@@ -183,8 +190,15 @@ not see it.
   database holds 3,284 hold buffers in 2,587 chains
   (`scripts/hold_buffers.tcl`): 1,633 chains end at a
   scan input, 612 at a gate input, 307 at a flip-flop's D pin and 100 at
-  SRAM inputs. The scan hops join registers on different leaves. Scan
-  chains ordered by leaf cluster were not tried.
+  SRAM inputs. The scan hops join registers on different leaves. After the
+  release, `SCAN_ORDER=leaf` orders the chains by clock leaf in the clock
+  tree stage (`doc/plan.rst`, Modes and scan). On the release's placement
+  (trial t7, `runs/scan_order.rst`) it cut the hold buffers after the clock
+  tree from 2,677 to 1,424, those ending at scan inputs from 1,287 to 95
+  chains, and those of global routing from 267 to 77, with 738 buffers on
+  hops over 10 um; setup read -1.0 ps after the tree (release -4.6) and
+  -63.0 ps at global routing (release -57.6). It has not been routed, so it
+  stays off by default, and the release was built without it.
 - The clock-pin slew is 58.9 ps at TT against the sign-off's 60 ps. Two
   leaves give their pins more than 60 ps at SS on placement parasitics
   (worst 78.9 ps, an ICGx5 on 10 registers over 45.9 um).
@@ -235,8 +249,28 @@ not see it.
 
 ## Release notes
 
-Release 1.0 is not yet made. When it is, this section names its commit, the
-`make signoff` run from an empty build folder at that commit, and the
-`--release` verdict. The hand-off views that `make views` writes
-(`doc/integration.rst`, Hand-off views) and the IR maps and bump table in
-`runs/` are today those of run n2.
+### Release 1.0, commit a752d95
+
+The first release of BICHIR-DFE: one lane of four dual-polarization 16QAM
+subcarriers, four SRAMs, 126,462 standard cells and 8,286 flip-flops on the
+frozen 227.988 x 153.630 um die, at 1.0 GHz at SS. It was signed off by run
+rel1: `make signoff` from an empty build folder at the release commit,
+`SIGNOFF PASS` with 29 checks and every own check passing, and
+`signoff run --release` ending `SIGNOFF PASS` with 29 checks (`runs/signoff_rel1.txt`).
+
+It contains:
+
+- the RTL, the self-checking bench and the bit-exact reference model;
+- the flow from synthesis to the final database and GDS (`make signoff`
+  rebuilds everything from committed files);
+- the hand-off views that `make views` writes from the final database: GDS,
+  LEF, the netlist with and without physical-only cells, a Liberty timing
+  model and SPEF for each of SS, TT and FF, and the SDC of each mode
+  (`doc/integration.rst`, Hand-off views);
+- the integration notes (`doc/integration.rst`): pins, port timing, clock
+  insertion, power, IR maps and the bump table, transmit bus chaining, and
+  what each view leaves out;
+- the IR maps and bump table in `runs/` (`ir_n2_*`), made on run n2's final
+  database, which run rel1 rebuilt byte for byte.
+
+What it does not meet or does not show is listed under Open items.
