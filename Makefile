@@ -7,9 +7,9 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD ?= build/flow
 THREADS ?= 8
 LANES ?= 1
-# Scan chain order in the clock tree stage: location (the scan stage's
-# chains, as release 1.0 was built) or leaf (doc/plan.rst, Modes and scan)
-SCAN_ORDER ?= location
+# Scan chain order in the clock tree stage: leaf (doc/plan.rst, Modes and
+# scan) or location (the scan stage's chains, as release 1.0 was built)
+SCAN_ORDER ?= leaf
 export FLOW_HOME FLOW_BUILD SCAN_ORDER
 
 LOGS = $(FLOW_BUILD)/logs

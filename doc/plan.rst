@@ -458,9 +458,9 @@ its length, chain 0 keeps its ``pclk`` flops and lockup latch, the leaves are
 cut into 16 bands from south to north, each band a loop from the west edge,
 and each leaf's flops follow one another from the nearest. A hop over 10 um
 gets a buffer beside its driver, because placement saw the old order and not
-the new far hops. ``runs/scan_order.rst`` records the trials. Release 1.0 was
-built with the default, ``SCAN_ORDER=location``, which keeps the scan stage's
-chains.
+the new far hops. ``runs/scan_order.rst`` records the trials. This is the
+default. Release 1.0 was built with ``SCAN_ORDER=location``, which keeps the
+scan stage's chains.
 
 Ports
 -----
@@ -958,3 +958,80 @@ Area and power
 The SRAM timing figures, the 3 mW per macro and everything derived from them
 (the SRAM read margin, the macro share of the power and of the IR drop) rest on
 the typical-only SRAM model and are estimates.
+
+Power budget
+~~~~~~~~~~~~
+
+The block's power budget is release 1.0's final database (run rel1) under the
+sustained workload's activity window at TT in the functional mode, as
+``make power-breakdown`` reports it (``runs/power_recovery.rst``). The cell
+power is 58.32 mW, and the four SRAMs add their 3 mW each. Logic cells take
+the design unit of the registers on their nets, as in the layout picture.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 14 12 14 14
+
+   * - Group
+     - Cells
+     - Power (mW)
+     - Share
+     - Area (um2)
+     - Share
+   * - clock network (tree buffers, leaf drivers, delay buffers, clock gates)
+     - 1,085
+     - 5.90
+     - 10.1%
+     - 245.8
+     - 1.6%
+   * - registers (clock pins and internal power included)
+     - 8,287
+     - 12.85
+     - 22.0%
+     - 3,020.5
+     - 20.1%
+   * - logic of the design units
+     - 97,271
+     - 28.14
+     - 48.2%
+     - 10,031.2
+     - 66.9%
+   * - buffers of timing-driven global placement
+     - 14,991
+     - 9.48
+     - 16.3%
+     - 1,299.5
+     - 8.7%
+   * - other repair buffers and port buffers
+     - 1,298
+     - 1.13
+     - 1.9%
+     - 150.7
+     - 1.0%
+   * - hold buffers
+     - 3,284
+     - 0.81
+     - 1.4%
+     - 239.4
+     - 1.6%
+   * - tie cells
+     - 246
+     - 0.00
+     - 0.0%
+     - 10.8
+     - 0.1%
+   * - standard cells
+     - 126,462
+     - 58.32
+     - 100%
+     - 14,998.0
+     - 100%
+
+Of the 0.420 mW of leakage, SLVT cells draw 88.0%, LVT cells 10.9% and RVT
+cells 1.1%. The FIR (8.93 mW), the slicer and feedback (7.96 mW) and the LMS
+and phase updates (6.14 mW) lead the logic. The recovery of release 1.1 takes
+the shares in this order: the placement buffers, which carry 16.3% of the
+power and 8.7% of the area for no function, then downsizing and threshold
+raising of logic with slack after closure, then the hold buffers and the
+clock network.
+

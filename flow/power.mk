@@ -66,7 +66,7 @@ SRAM_MODELS = $(SRAM_MASTERS:%=rtl/models/%.v) rtl/models/ICGx1_ASAP7_75t_L.v
 BENCH_FILES = tb/dfe_reference_pkg.sv tb/bichir_dfe_tb.sv
 CELL_MODELS = build/sim/cells.v build/sim/clock_gates.v
 
-.PHONY: power-activity power-runs power-compare ir-maps
+.PHONY: power-activity power-runs power-compare ir-maps power-breakdown
 
 power-activity: $(POWER_RUNS:%=$(POWER_ACTIVITY)/%.saif)
 power-runs: $(POWER_RUNS:%=$(POWER_DIR)/%/power.txt)
@@ -133,3 +133,25 @@ ir-record: ir-maps
 	for run in $(POWER_RUNS); do for net in VDD VSS; do \
 	  cp $(IR_DIR)/$$run.$$net.png runs/ir_$(IR_RECORD)_$${run}_$$(echo $$net | tr A-Z a-z).png; done; done
 	cp $(IR_DIR)/bumps.csv runs/ir_$(IR_RECORD)_bumps.csv
+
+# Power and area of the stage by group, with the cell count of every stage
+# before it. BREAKDOWN_LABEL names the run in the tables.
+BREAKDOWN_STAGES ?= 4_scan 5_1_global_place 5_place 6_0_tree 6_1_cts 6_2_grt 6_3_route 6_4_swap 6_5_reroute 6_6_swap 6_7_repair 6_final
+BREAKDOWN_DIR = $(POWER_DIR)/breakdown
+BREAKDOWN_LABEL ?= $(POWER_STAGE)
+
+# Keep the databases that only a stage's script writes, which make would
+# otherwise take for intermediates and delete
+.PRECIOUS: $(BREAKDOWN_STAGES:%=$(FLOW_BUILD)/%.odb)
+
+$(BREAKDOWN_DIR)/cells/%.txt: $(FLOW_BUILD)/%.odb scripts/cell_list.tcl
+	@mkdir -p $(@D)
+	CELL_LIST_ODB=$< CELL_LIST_TEXT=$@ $(OPENROAD) scripts/cell_list.tcl
+
+$(BREAKDOWN_DIR)/layout.txt: $(FLOW_BUILD)/$(POWER_STAGE).odb scripts/placement_dump.tcl scripts/bump_sources.tcl
+	@mkdir -p $(@D)
+	PICTURE_ODB=$< PICTURE_TEXT=$@ $(OPENROAD) scripts/placement_dump.tcl
+
+power-breakdown: $(BREAKDOWN_DIR)/layout.txt $(POWER_DIR)/workload/power.txt $(BREAKDOWN_STAGES:%=$(BREAKDOWN_DIR)/cells/%.txt) scripts/power_breakdown.py scripts/design_units.py
+	python3 scripts/power_breakdown.py $(BREAKDOWN_DIR)/layout.txt $(POWER_DIR)/workload/instance_power.tsv \
+	  $(BREAKDOWN_STAGES:%=$(BREAKDOWN_DIR)/cells/%.txt) --label "$(BREAKDOWN_LABEL), workload" | tee $(BREAKDOWN_DIR)/breakdown.txt

@@ -1,37 +1,17 @@
 # Layout picture by design unit
 
-import re
 import sys
 from collections import Counter
 
 import numpy
 
+from design_units import CLOCK, FILL, HOLD, UNITS, UNREACHED, Dump
 from drawing import disc, draw_text, draw_text_up, outline, text_width, write_png
 
 text_file, bump_file, png_file, label = sys.argv[1:5]
 PIXELS_PER_UM = 4.2
 SUPERSAMPLE = 4
 BLUR_PX = 5
-FANOUT_LIMITS = (16, 64)
-MAX_STEPS = 12
-
-# Units in legend order, with the register prefixes below gen_lane[N].u_lane
-# or the top level. A prefix list is searched in order, so the catch-all
-# datapath prefix of the buffers comes after the datapath units.
-UNITS = [
-    ("FIR", (31, 119, 180), ["u_datapath.u_fir."]),
-    ("Derotator", (255, 127, 14), ["u_datapath.u_derotator."]),
-    ("Slicer and DFE", (214, 39, 40), ["u_datapath.u_feedback.", "u_datapath.u_error.", "u_datapath.u_error_monitor."]),
-    ("LMS and phase updates", (44, 160, 44), ["u_datapath.u_fir_update.", "u_datapath.u_feedback_update.",
-                                              "u_datapath.u_phase_update.", "u_datapath.u_rotate_back.",
-                                              "u_datapath.g_sample", "u_datapath.fir_held", "u_datapath.g_angle"]),
-    ("Context banks", (148, 103, 189), ["u_datapath.u_banks."]),
-    ("Buffers and sequencer", (140, 86, 75), ["u_input", "u_output", "u_context_store.", "u_sequencer.",
-                                              "u_datapath.", "lane_reset"]),
-    ("APB and registers", (188, 189, 34), ["u_apb_bridge.", "u_core_regs.", "u_reset_sync"]),
-    ("Transmit bus", (23, 190, 207), ["u_tx_stage."]),
-]
-CLOCK, HOLD, FILL, UNREACHED = len(UNITS), len(UNITS) + 1, len(UNITS) + 2, len(UNITS) + 3
 CLOCK_COLOUR = (20, 20, 20)
 HOLD_COLOUR = (255, 225, 0)
 FILL_COLOUR = numpy.array([226, 226, 226], dtype=float)
@@ -40,96 +20,12 @@ MACRO_COLOUR = (62, 72, 88)
 NET_COLOURS = {"VDD": (255, 60, 200), "VSS": (0, 0, 0)}
 MACRO_NAMES = {"u_input_buffer_0": "input 0", "u_input_buffer_1": "input 1",
                "u_context_store": "context", "u_output_buffer_ram": "output"}
-CLOCK_NAME = re.compile(r"^(clkbuf|clkleaf|clkdelay)")
-LANE_PREFIX = re.compile(r"^gen_lane\[\d+\]\.u_lane\.")
 
-
-def unit_of(name):
-    path = LANE_PREFIX.sub("", name)
-    for index, (_, _, prefixes) in enumerate(UNITS):
-        if any(path.startswith(prefix) for prefix in prefixes):
-            return index
-    return None
-
-
-# Read the outlines, instances and straps
-names, boxes, kinds, net_lists, classes, units = [], [], [], [], [], []
-macros, straps = [], []
-with open(text_file) as lines:
-    for line in lines:
-        words = line.split()
-        if words[0] == "die":
-            die = [float(value) for value in words[1:5]]
-        elif words[0] == "core":
-            core = [float(value) for value in words[1:5]]
-        elif words[0] == "strap":
-            straps.append((words[1], words[2], *(float(value) for value in words[3:7])))
-        else:
-            name = words[1].replace("\\", "")
-            box = [float(value) for value in words[4:8]]
-            if words[0] == "macro":
-                macros.append((name, box))
-                unit, shown = unit_of(name), None
-            elif words[3] in ("CORE_SPACER", "CORE_WELLTAP") or name.startswith(("TAP_", "PHY_")):
-                unit, shown = None, FILL
-            elif CLOCK_NAME.match(name) or words[2].startswith("ICG"):
-                unit, shown = None, CLOCK
-            elif "." in name and unit_of(name) is not None:
-                unit = shown = unit_of(name)
-            else:
-                unit, shown = None, HOLD if name.startswith("hold") else None
-            names.append(name)
-            boxes.append(box)
-            kinds.append(words[0])
-            net_lists.append([] if words[8] == "-" else [int(net) for net in words[8].split(",")])
-            classes.append(shown)
-            units.append(unit)
-count = len(names)
-named = sum(1 for unit in units if unit is not None)
-print(f"unit picture: {count} instances, {len(macros)} macros, {len(straps)} straps, {named} with a unit by name")
-
-# Walk the nets from the named registers and macros. Every step gives each
-# unnamed cell next to cells of known unit the unit that most of them have.
-# Clock and fill cells are never walked through. The walk first keeps off
-# nets of many pins (resets, enables, scan enable), then takes nets of up to
-# FANOUT_LIMITS[-1] pins for the cells that are left.
-def walk(fanout_limit):
-    members = {}
-    for index, nets in enumerate(net_lists):
-        if classes[index] in (CLOCK, FILL):
-            continue
-        for net in nets:
-            members.setdefault(net, []).append(index)
-    members = {net: cells for net, cells in members.items() if len(cells) <= fanout_limit}
-    frontier = [index for index in range(count) if units[index] is not None]
-    steps = []
-    while len(steps) < MAX_STEPS:
-        votes = {}
-        for index in frontier:
-            for net in net_lists[index]:
-                for other in members.get(net, ()):
-                    if units[other] is None and classes[other] in (None, HOLD):
-                        votes.setdefault(other, Counter())[units[index]] += 1
-        if not votes:
-            break
-        for other, tally in votes.items():
-            units[other] = max(tally.items(), key=lambda item: (item[1], -item[0]))[0]
-        frontier = list(votes)
-        steps.append(len(frontier))
-    print(f"unit picture: walk over nets of up to {fanout_limit} pins gave {sum(steps)} cells a unit "
-          f"in {len(steps)} steps ({', '.join(str(cells) for cells in steps)})")
-
-
-for limit in FANOUT_LIMITS:
-    walk(limit)
-unreached = 0
-for index in range(count):
-    if classes[index] is None:
-        if units[index] is None:
-            classes[index] = UNREACHED
-            unreached += 1
-        else:
-            classes[index] = units[index]
+# Read the dump and give every cell its unit
+dump = Dump(text_file)
+unreached = dump.assign_units("unit picture")
+die, core, macros, straps = dump.die, dump.core, dump.macros, dump.straps
+count, boxes, kinds, classes = dump.count, dump.boxes, dump.kinds, dump.classes
 tally = Counter(classes[index] for index in range(count) if kinds[index] == "cell")
 for index, (title, _, _) in enumerate(UNITS):
     print(f"unit picture: {title:24s} {tally[index]:7d} cells")

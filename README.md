@@ -115,12 +115,13 @@ in `$FLOW_HOME`, Yosys with read_slang, OpenROAD, Verilator and Icarus Verilog.
     make eco             # extraction and a third round of threshold swaps: the final database
     make gds views       # GDS, LEF, netlists, SDC, SPEF and a Liberty model per corner
     make signoff         # everything above, the own checks and the whole sign-off
-    make cts SCAN_ORDER=leaf   # the clock tree stage with the scan chains ordered by leaf (default: location)
+    make cts SCAN_ORDER=location   # the clock tree stage with the scan stage's chains, as release 1.0 (default: leaf)
     make check-layout    # SLVT share, utilization, grid against the floorplan, skew at SS, FF and TT, decision loop at SS
     make scan-sim        # shift through all 16 chains of the stage's netlist
     make xcheck          # four-state simulation: no control output unknown after reset
     make power-compare   # virus against workload cell switching power on the stage's netlist
     make ir-maps         # per-rail IR maps of both runs at 1.25 times power, with the bump table
+    make power-breakdown # workload power and area of the stage by group, cell count of every stage
     make bench-misses    # bench runs kept outside design.json (reset_reads)
     make bench-lane-checks   # every listed run with checks bound on lane 0 (LANE_CHECK_RTL for another RTL folder)
     python3 model/test_model.py   # the reference model's own checks
