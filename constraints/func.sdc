@@ -12,6 +12,12 @@ create_clock -name pclk -period 5000 [get_ports pclk]
 set_clock_uncertainty -setup 150 [get_clocks pclk]
 set_clock_uncertainty -hold 8 [get_clocks pclk]
 
+# Clock slew
+# The specification's clock-pin slew limit is 60 ps, which sign-off judges
+# at TT. The limit holds at every pin of both trees at every corner, so that
+# the tree is built and checked for SS.
+set_max_transition -clock_path 60 [all_clocks]
+
 # Propagate both clocks once the tree exists
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
