@@ -214,7 +214,7 @@ ci-flow: $(FLOW_BUILD)/5_1_global_place.odb sram-liberty
 
 # Whole sign-off from the committed files: the flow to GDS, the hand-off
 # views, the project's own checks and the sign-off command
-OWN_CHECKS = bench-misses bench-lane-checks xcheck check-layout scan-sim power-compare ir-maps
+OWN_CHECKS = bench-misses bench-lane-checks xcheck check-layout check-clock-slew scan-sim power-compare ir-maps
 
 # The own checks read only build results that the sign-off does not write, so
 # both run at once, the own checks mostly on one core each

@@ -21,25 +21,31 @@ proc open_stage {input {corners {slow fast}}} {
     }
   }
 
-  # Read each corner's views of every flavour, and the macros' typical view in each
+  # Read each corner's views
   define_corners {*}$corners
   foreach corner $corners {
-    set process [dict get {slow SS typical TT fast FF} $corner]
-    foreach flavour $flavours {
-      foreach group {AO OA SIMPLE} {
-        read_liberty -corner $corner $kit_dir/lib/NLDM/asap7sc7p5t_${group}_${flavour}VT_${process}_nldm_211120.lib.gz
-      }
-      read_liberty -corner $corner $kit_dir/lib/NLDM/asap7sc7p5t_INVBUF_${flavour}VT_${process}_nldm_220122.lib.gz
-      read_liberty -corner $corner $kit_dir/lib/NLDM/asap7sc7p5t_SEQ_${flavour}VT_${process}_nldm_220123.lib
-    }
-    foreach sram $sram_masters {
-      read_liberty -corner $corner $kit_dir/lib/NLDM/$sram.lib
-    }
+    read_process_views [dict get {slow SS typical TT fast FF} $corner] -corner $corner
   }
 
   if {[file extension $input] ne ".odb"} {
     read_verilog $input
     link_design bichir_dfe
+  }
+}
+
+# Read the views of every flavour at one process corner (SS, TT or FF), and
+# the macros' typical view, with read_liberty's further arguments
+proc read_process_views {process args} {
+  global kit_dir sram_masters flavours
+  foreach flavour $flavours {
+    foreach group {AO OA SIMPLE} {
+      read_liberty {*}$args $kit_dir/lib/NLDM/asap7sc7p5t_${group}_${flavour}VT_${process}_nldm_211120.lib.gz
+    }
+    read_liberty {*}$args $kit_dir/lib/NLDM/asap7sc7p5t_INVBUF_${flavour}VT_${process}_nldm_220122.lib.gz
+    read_liberty {*}$args $kit_dir/lib/NLDM/asap7sc7p5t_SEQ_${flavour}VT_${process}_nldm_220123.lib
+  }
+  foreach sram $sram_masters {
+    read_liberty {*}$args $kit_dir/lib/NLDM/$sram.lib
   }
 }
 

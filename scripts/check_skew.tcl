@@ -17,17 +17,7 @@ puts "check skew: $database at the $corner corner"
 
 # Read this corner's views alone
 # The SRAMs have a typical view only, which every corner reads.
-set process [dict get $processes $corner]
-foreach flavour $flavours {
-  foreach group {AO OA SIMPLE} {
-    read_liberty $kit_dir/lib/NLDM/asap7sc7p5t_${group}_${flavour}VT_${process}_nldm_211120.lib.gz
-  }
-  read_liberty $kit_dir/lib/NLDM/asap7sc7p5t_INVBUF_${flavour}VT_${process}_nldm_220122.lib.gz
-  read_liberty $kit_dir/lib/NLDM/asap7sc7p5t_SEQ_${flavour}VT_${process}_nldm_220123.lib
-}
-foreach sram $sram_masters {
-  read_liberty $kit_dir/lib/NLDM/$sram.lib
-}
+read_process_views [dict get $processes $corner]
 
 # Read the functional constraints with the clocks propagated
 set ::clock_tree_built 1

@@ -117,6 +117,7 @@ in `$FLOW_HOME`, Yosys with read_slang, OpenROAD, Verilator and Icarus Verilog.
     make signoff         # everything above, the own checks and the whole sign-off
     make cts SCAN_ORDER=location   # the clock tree stage with the scan stage's chains, as release 1.0 (default: leaf)
     make check-layout    # SLVT share, utilization, grid against the floorplan, skew at SS, FF and TT, decision loop at SS
+    make check-clock-slew   # slew at every pin of both clock trees at SS, TT and FF in both modes, on the stage's extraction
     make scan-sim        # shift through all 16 chains of the stage's netlist
     make xcheck          # four-state simulation: no control output unknown after reset
     make power-compare   # virus against workload cell switching power on the stage's netlist
