@@ -57,15 +57,18 @@ proc read_constraints {} {
   set_wire_estimate
 }
 
-# Wire RC of the placement estimate. The capacitances are fitted to the
-# extraction of run m2's routed database (runs/rc_correlation.rst), and the
-# resistances stay the kit's, because the resistance fitted to the wire
-# delays put the worst setup paths 43 ps on the pessimistic side.
+# Wire RC of the placement estimate, fitted to the extraction of release
+# 1.0's routed database (runs/rc_correlation.rst). The signal resistance,
+# 1.35 times the kit's, makes the endpoints within the 20 ps repair margin
+# read their extracted slack on average: routed nets with many loads run
+# longer from driver to load than their Steiner trees. The clock capacitance
+# makes the mean clock arrival match, where the kit's M5 value read the long
+# nets at the top of the tree heavier than routed.
 proc set_wire_estimate {} {
   global kit_dir
   source $kit_dir/setRC.tcl
-  set_wire_rc -signal -resistance 3.23151E-02 -capacitance 0.18338
-  set_wire_rc -clock -resistance 1.93005E-02 -capacitance 0.17181
+  set_wire_rc -signal -resistance 0.043494 -capacitance 0.18002
+  set_wire_rc -clock -resistance 0.0193005 -capacitance 0.14136
 }
 
 # Keep out the kit's barred cells, the flop without a scan twin and the

@@ -1,4 +1,4 @@
-# BICHIR-DFE wire RC correlation
+# BICHIR-DFE wire RC correlation and fit
 
 source flow/setup.tcl
 set input [expr {[info exists ::env(RC_INPUT)] ? $::env(RC_INPUT) : "$build_dir/6_final.odb"}]
@@ -6,6 +6,8 @@ set spef [expr {[info exists ::env(RC_SPEF)] ? $::env(RC_SPEF) : "[file rootname
 set out_dir [expr {[info exists ::env(RC_OUT)] ? $::env(RC_OUT) : "$build_dir/reports"}]
 set per_stratum [expr {[info exists ::env(RC_PER_STRATUM)] ? $::env(RC_PER_STRATUM) : 250}]
 set worst_count 100
+set endpoint_count [expr {[info exists ::env(RC_ENDPOINTS)] ? $::env(RC_ENDPOINTS) : 1000}]
+set setup_margin 20.0
 file mkdir $out_dir
 if {![file exists $spef]} {
   error "rc_correlation: no parasitics $spef"
@@ -102,7 +104,9 @@ foreach net [$block getNets] {
   incr signal_count
   set box [$net getTermBBox]
   set hpwl [expr {([$box dx] + [$box dy]) / double($dbu)}]
-  dict lappend strata "[length_bin $hpwl] [fanout_bin [llength $loads]]" $net
+  set stratum "[length_bin $hpwl] [fanout_bin [llength $loads]]"
+  dict lappend strata $stratum $net
+  set net_stratum([$net getName]) $stratum
 }
 
 # Sample each stratum evenly over its nets in database order
@@ -187,7 +191,11 @@ foreach net [concat $clock_nets $signal_nets] {
       set net_pin $pin
     }
   }
-  dict set nets [$net getName] [dict create class $class weight $weight fanout [llength $loads] \
+  set stratum clock
+  if {[info exists net_stratum([$net getName])]} {
+    set stratum $net_stratum([$net getName])
+  }
+  dict set nets [$net getName] [dict create class $class stratum $stratum layers $lengths weight $weight fanout [llength $loads] \
     hpwl [expr {([$box dx] + [$box dy]) / double($dbu)}] \
     routed [expr {$total / double($dbu)}] pins $pins net [get_full_name [get_nets -of_objects $net_pin]]]
 }
@@ -202,6 +210,30 @@ foreach class $classes {
     }
   }
   note [format "class %-6s %5d nets, %9.1f um routed" $class $count $length]
+}
+
+# Share of each class's routed wire by layer, each net standing for its stratum
+foreach class $classes {
+  set by_level [dict create]
+  set total 0.0
+  dict for {name info} $nets {
+    if {[dict get $info class] ne $class} {
+      continue
+    }
+    dict for {level length} [dict get $info layers] {
+      set weighted [expr {[dict get $info weight] * $length}]
+      if {![dict exists $by_level $level]} {
+        dict set by_level $level 0.0
+      }
+      dict set by_level $level [expr {[dict get $by_level $level] + $weighted}]
+      set total [expr {$total + $weighted}]
+    }
+  }
+  set shares {}
+  foreach level [lsort -integer [dict keys $by_level]] {
+    lappend shares [format "M%d %.1f%%" $level [expr {100.0 * [dict get $by_level $level] / max(1e-9, $total)}]]
+  }
+  note "layers $class: [join $shares {, }]"
 }
 
 # Wire capacitance, and wire delay and slew at each load, under the
@@ -252,21 +284,42 @@ proc measure {source} {
   return $values
 }
 
-# Slack of the given endpoints, each its worst path
-proc endpoint_slacks {endpoints} {
-  set slacks {}
-  foreach name $endpoints {
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-      set pin [get_ports $name]
+# Clock pins of every core clock sink, registers and SRAMs
+proc clock_sinks {} {
+  global sram_masters
+  set sinks [all_registers -clock clk -clock_pins]
+  foreach sram $sram_masters {
+    foreach pin [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name==$sram"] -filter "direction==input"] {
+      if {[regexp {/(clk|rclk|wclk)$} [get_full_name $pin]]} {
+        lappend sinks $pin
+      }
     }
-    set path [lindex [find_timing_paths -to $pin -path_delay max -group_path_count 1] 0]
-    if {$path eq ""} {
-      error "rc_correlation: no setup path to $name"
-    }
-    lappend slacks [get_property $path slack]
   }
-  return $slacks
+  return $sinks
+}
+
+proc clock_arrivals {} {
+  global sinks
+  return [lmap pin $sinks {get_property $pin arrival_max_rise}]
+}
+
+proc endpoint_pin {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_ports $name]
+  }
+  return $pin
+}
+
+proc endpoint_slacks {endpoints} {
+  return [lmap name $endpoints {get_property [endpoint_pin $name] slack_max}]
+}
+
+proc mean {values} {
+  if {[llength $values] == 0} {
+    return 0.0
+  }
+  return [expr {[tcl::mathop::+ 0.0 {*}$values] / [llength $values]}]
 }
 
 proc quantile {values fraction} {
@@ -292,24 +345,28 @@ proc report_timing_summary {source} {
   }
 }
 
-# Extracted parasitics first, which also pick the worst endpoints
+
+# Extracted parasitics first, which also pick the endpoints
 read_spef $spef
 report_timing_summary extraction
 set measured [dict create extraction [measure extraction]]
-set worst_paths [find_timing_paths -path_delay max -group_path_count $worst_count \
+set worst_paths [find_timing_paths -path_delay max -group_path_count $endpoint_count \
   -endpoint_path_count 1 -sort_by_slack]
 set worst {}
 foreach path $worst_paths {
   lappend worst [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
 }
-set worst [lrange [lsort -real -index 1 $worst] 0 [expr {$worst_count - 1}]]
-set endpoints {}
-foreach entry $worst {
-  lappend endpoints [lindex $entry 0]
-}
+unset worst_paths
+set worst [lrange [lsort -real -index 1 $worst] 0 [expr {$endpoint_count - 1}]]
+set endpoints [lmap entry $worst {lindex $entry 0}]
 set slacks [dict create extraction [endpoint_slacks $endpoints]]
 note [format "worst %d endpoints by extraction: %.1f to %.1f ps" [llength $endpoints] \
   [lindex $worst 0 1] [lindex $worst end 1]]
+set sinks [clock_sinks]
+set arrivals [dict create extraction [clock_arrivals]]
+note [format "extraction: %d core clock sinks, mean arrival %.1f ps, median %.1f ps, %.1f to %.1f ps" \
+  [llength $sinks] [mean [dict get $arrivals extraction]] [quantile [dict get $arrivals extraction] 0.5] \
+  [quantile [dict get $arrivals extraction] 0.0] [quantile [dict get $arrivals extraction] 1.0]]
 
 # Ratio of an estimate to the extraction, by class: wire capacitance per
 # net, and wire delay and load slew per load whose extracted wire delay is
@@ -369,47 +426,147 @@ proc report_ratios {source} {
   return $result
 }
 
-proc report_worst {source} {
-  global slacks
-  set errors {}
-  foreach estimate [dict get $slacks $source] extracted [dict get $slacks extraction] {
-    lappend errors [expr {$estimate - $extracted}]
-  }
-  set sum 0.0
-  set largest 0.0
-  foreach error $errors {
-    set sum [expr {$sum + $error}]
-    if {abs($error) > abs($largest)} {
-      set largest $error
+
+# Signal wire delay of each stratum, estimate / extraction: median over the
+# loads and ratio of the sums
+proc report_strata {source} {
+  global nets measured
+  set values [dict create]
+  dict for {name info} $nets {
+    set stratum [dict get $info stratum]
+    if {$stratum eq "clock"} {
+      continue
+    }
+    lassign [dict get $measured $source $name] cap delays
+    lassign [dict get $measured extraction $name] ext_cap ext_delays
+    foreach delay $delays ext_delay $ext_delays {
+      if {![string is double -strict $delay] || ![string is double -strict $ext_delay]} {
+        continue
+      }
+      dict lappend values $stratum [list $delay $ext_delay]
     }
   }
-  note [format "%s: worst %d endpoints, slack error (estimate - extraction) mean %+.1f ps, largest %+.1f ps, median %+.1f ps" \
-    $source [llength $errors] [expr {$sum / [llength $errors]}] $largest [quantile $errors 0.5]]
+  note "$source / extraction, signal wire delay by stratum (length um, fanout): median, sum, loads"
+  foreach stratum [lsort [dict keys $values]] {
+    set pairs [dict get $values $stratum]
+    set ratios {}
+    set estimate 0.0
+    set extracted 0.0
+    foreach pair $pairs {
+      lassign $pair delay ext_delay
+      set estimate [expr {$estimate + $delay}]
+      set extracted [expr {$extracted + $ext_delay}]
+      if {$ext_delay >= 0.5} {
+        lappend ratios [expr {$delay / $ext_delay}]
+      }
+    }
+    note [format "  %-12s %5.3f %5.3f %6d" $stratum [quantile $ratios 0.5] \
+      [expr {$estimate / max(1e-9, $extracted)}] [llength $pairs]]
+  }
 }
 
-# Estimate with the given wire RC and measure it
-proc measure_estimate {source script} {
-  global measured slacks endpoints nets kit_dir
+# Slack error of the endpoints (estimate - extraction): the worst 100, those
+# within the repair margin under extraction, and by extracted slack
+proc endpoint_errors {source} {
+  global slacks worst_count setup_margin
+  set errors [lmap estimate [dict get $slacks $source] extracted [dict get $slacks extraction] {
+    expr {$estimate - $extracted}
+  }]
+  set worst_errors [lrange $errors 0 [expr {$worst_count - 1}]]
+  set margin_errors {}
+  set bins [dict create]
+  foreach error $errors extracted [dict get $slacks extraction] {
+    if {$extracted < $setup_margin} {
+      lappend margin_errors $error
+    }
+    if {$extracted < -20.0} {
+      dict lappend bins "below -20" $error
+    } elseif {$extracted < 0.0} {
+      dict lappend bins "-20 to 0" $error
+    } elseif {$extracted < $setup_margin} {
+      dict lappend bins "0 to 20" $error
+    } else {
+      dict lappend bins "20 and over" $error
+    }
+  }
+  return [dict create worst $worst_errors margin $margin_errors bins $bins]
+}
+
+proc report_endpoints {source} {
+  global worst_count setup_margin
+  set errors [endpoint_errors $source]
+  set worst [dict get $errors worst]
+  set margin [dict get $errors margin]
+  note [format "%s: worst %d endpoints, slack error (estimate - extraction) mean %+.1f ps, median %+.1f ps, 10th to 90th percentile %+.1f to %+.1f ps" \
+    $source [llength $worst] [mean $worst] [quantile $worst 0.5] [quantile $worst 0.1] [quantile $worst 0.9]]
+  note [format "%s: %d endpoints under %.0f ps extracted, slack error mean %+.1f ps, 10th to 90th percentile %+.1f to %+.1f ps" \
+    $source [llength $margin] $setup_margin [mean $margin] [quantile $margin 0.1] [quantile $margin 0.9]]
+  set line "$source: slack error by extracted slack"
+  foreach bin {"below -20" "-20 to 0" "0 to 20" "20 and over"} {
+    if {[dict exists $errors bins $bin]} {
+      append line [format ", %s ps %d endpoints %+.1f" $bin [llength [dict get $errors bins $bin]] [mean [dict get $errors bins $bin]]]
+    }
+  }
+  note $line
+  return $errors
+}
+
+proc clock_errors {source} {
+  global arrivals
+  return [lmap estimate [dict get $arrivals $source] extracted [dict get $arrivals extraction] {
+    expr {$estimate - $extracted}
+  }]
+}
+
+proc report_clock {source} {
+  global arrivals
+  set errors [clock_errors $source]
+  set values [dict get $arrivals $source]
+  note [format "%s: clock arrival mean %.1f ps, spread %.1f ps, error (estimate - extraction) mean %+.1f ps, 10th to 90th percentile %+.1f to %+.1f ps, largest %+.1f ps" \
+    $source [mean $values] [expr {[quantile $values 1.0] - [quantile $values 0.0]}] [mean $errors] \
+    [quantile $errors 0.1] [quantile $errors 0.9] \
+    [expr {abs([quantile $errors 0.0]) > abs([quantile $errors 1.0]) ? [quantile $errors 0.0] : [quantile $errors 1.0]}]]
+}
+
+# Estimate with the given wire RC and time it. A full measurement also reads
+# every sampled net; a fit step reads the endpoints and clock sinks only.
+proc measure_estimate {source script {full 1}} {
+  global measured slacks endpoints nets arrivals kit_dir
   eval $script
   estimate_parasitics -placement
   report_timing_summary $source
-  dict set measured $source [measure $source]
   dict set slacks $source [endpoint_slacks $endpoints]
-  set unchanged 0
-  dict for {name values} [dict get $measured $source] {
-    if {[lindex $values 0] == [lindex [dict get $measured extraction $name] 0]} {
-      incr unchanged
+  dict set arrivals $source [clock_arrivals]
+  set result [dict create]
+  if {$full} {
+    dict set measured $source [measure $source]
+    set unchanged 0
+    dict for {name values} [dict get $measured $source] {
+      if {[lindex $values 0] == [lindex [dict get $measured extraction $name] 0]} {
+        incr unchanged
+      }
     }
+    if {$unchanged > [dict size $nets] / 2} {
+      error "rc_correlation: $source left the extracted parasitics on $unchanged nets"
+    }
+    set result [report_ratios $source]
+    report_strata $source
   }
-  if {$unchanged > [dict size $nets] / 2} {
-    error "rc_correlation: $source left the extracted parasitics on $unchanged nets"
-  }
-  set result [report_ratios $source]
-  report_worst $source
+  dict set result endpoints [report_endpoints $source]
+  report_clock $source
   return $result
 }
 
-# Kit estimate, as the flow had it
+# Value of a knob at which a measure that changes linearly with it reaches
+# the target, from two trials
+proc secant {x0 y0 x1 y1 target} {
+  if {$y1 == $y0} {
+    error "rc_correlation: the fit's two trials read the same ($y0)"
+  }
+  return [expr {$x0 + ($target - $y0) * ($x1 - $x0) / ($y1 - $y0)}]
+}
+
+# Kit estimate, as the flow had it before any fit
 set kit_rc {
   source $kit_dir/setRC.tcl
   set_wire_rc -clock -layer M5
@@ -443,53 +600,67 @@ proc fit_scale {result classes metric} {
   return [expr {$extraction / $estimate}]
 }
 
-# Scale that brings the lowest class median to one
-proc median_scale {result classes metric} {
-  set lowest 1e30
-  foreach class $classes {
-    set values [dict get $result $class $metric]
-    if {[llength $values] > 0} {
-      set lowest [expr {min($lowest, [quantile $values 0.5])}]
-    }
-  }
-  return [expr {1.0 / $lowest}]
+# Release 1.0's estimate: capacitances fitted to run m2, the kit's resistances
+measure_estimate release {
+  set_wire_rc -signal -resistance 3.23151E-02 -capacitance 0.18338
+  set_wire_rc -clock -resistance 1.93005E-02 -capacitance 0.17181
 }
 
+# Fit the capacitances first, each class's sum over the design to the
+# extraction's
 set signal_classes {lower middle upper}
-note [format "scales to the lowest class median: signal capacitance %.3f, clock capacitance %.3f" \
-  [median_scale $kit $signal_classes cap] [median_scale $kit clock cap]]
 set fit_signal_c [expr {$signal_c * [fit_scale $kit $signal_classes cap]}]
-set fit_clock_c [expr {$clock_c * [fit_scale $kit clock cap]}]
-note [format "capacitance fit: signal %.5g fF/um (kit %.5g), clock %.5g fF/um (kit M5 %.5g)" \
-  $fit_signal_c $signal_c $fit_clock_c $clock_c]
-set capacitance_fit [measure_estimate capacitance_fit "
-  set_wire_rc -signal -resistance $signal_r -capacitance $fit_signal_c
-  set_wire_rc -clock -resistance $clock_r -capacitance $fit_clock_c
-"]
-note [format "scales to the lowest class median: signal resistance %.3f, clock resistance %.3f" \
-  [median_scale $capacitance_fit $signal_classes delay] [median_scale $capacitance_fit clock delay]]
-set fit_signal_r [expr {$signal_r * [fit_scale $capacitance_fit $signal_classes delay]}]
-set fit_clock_r [expr {$clock_r * [fit_scale $capacitance_fit clock delay]}]
-note [format "resistance fit: signal %.5g kOhm/um (kit %.5g), clock %.5g kOhm/um (kit M5 %.5g)" \
-  $fit_signal_r $signal_r $fit_clock_r $clock_r]
+set sum_clock_c [expr {$clock_c * [fit_scale $kit clock cap]}]
+note [format "capacitance fit by sums: signal %.5g fF/um (kit %.5g), clock %.5g fF/um (kit M5 %.5g)" \
+  $fit_signal_c $signal_c $sum_clock_c $clock_c]
+
+# Time one trial of a fit, and return its mean clock arrival error and the
+# mean slack error of the endpoints within the repair margin
+proc fit_trial {source signal_r signal_c clock_r clock_c} {
+  measure_estimate $source "
+    set_wire_rc -signal -resistance $signal_r -capacitance $signal_c
+    set_wire_rc -clock -resistance $clock_r -capacitance $clock_c
+  " 0
+  return [dict create clock [mean [clock_errors $source]] margin [mean [dict get [endpoint_errors $source] margin]]]
+}
+
+# Fit one knob so that a trial's measure reads zero, from two trials
+proc fit_knob {label unit x0 x1 measure trial} {
+  set e0 [dict get [{*}$trial ${label}_trial_1 $x0] $measure]
+  set e1 [dict get [{*}$trial ${label}_trial_2 $x1] $measure]
+  set x [secant $x0 $e0 $x1 $e1 0.0]
+  note [format "%s fit: %.5g %s (trials %.5g: %+.1f ps, %.5g: %+.1f ps)" $label $x $unit $x0 $e0 $x1 $e1]
+  return $x
+}
+
+# Fit the clock capacitance to the mean clock arrival, which the cell delays
+# of the tree set far more than its wire resistance does. Then fit the
+# signal resistance so that the endpoints within the repair margin under
+# extraction read the extracted slack on average.
+set fit_clock_c [fit_knob clock_capacitance fF/um $sum_clock_c [expr {0.8 * $sum_clock_c}] clock \
+  [list apply {{source value} {fit_trial $source $::signal_r $::fit_signal_c $::clock_r $value}}]]
+set fit_signal_r [fit_knob signal_resistance kOhm/um $signal_r [expr {1.5 * $signal_r}] margin \
+  [list apply {{source value} {fit_trial $source $value $::fit_signal_c $::clock_r $::fit_clock_c}}]]
+
+# The fitted estimate, and the flow's own (flow/setup.tcl)
 measure_estimate fit "
   set_wire_rc -signal -resistance $fit_signal_r -capacitance $fit_signal_c
-  set_wire_rc -clock -resistance $fit_clock_r -capacitance $fit_clock_c
+  set_wire_rc -clock -resistance $clock_r -capacitance $fit_clock_c
 "
-
-# The flow's own estimate (flow/setup.tcl)
+note [format "fit: signal %.5g kOhm/um %.5g fF/um, clock %.5g kOhm/um %.5g fF/um" \
+  $fit_signal_r $fit_signal_c $clock_r $fit_clock_c]
 measure_estimate flow set_wire_estimate
 
 # Per-net rows for the record
 set csv [open $out_dir/rc_correlation_nets.csv w]
 set sources [dict keys $measured]
-puts -nonewline $csv "net,class,fanout,hpwl_um,routed_um"
+puts -nonewline $csv "net,class,stratum,fanout,hpwl_um,routed_um"
 foreach source $sources {
   puts -nonewline $csv ",${source}_cap_ff,${source}_max_delay_ps"
 }
 puts $csv ""
 dict for {name info} $nets {
-  puts -nonewline $csv [format "%s,%s,%d,%.2f,%.2f" $name [dict get $info class] \
+  puts -nonewline $csv [format "%s,%s,%s,%d,%.2f,%.2f" $name [dict get $info class] [dict get $info stratum] \
     [dict get $info fanout] [dict get $info hpwl] [dict get $info routed]]
   foreach source $sources {
     lassign [dict get $measured $source $name] cap delays
@@ -506,13 +677,23 @@ dict for {name info} $nets {
 close $csv
 note "per-net values in $out_dir/rc_correlation_nets.csv"
 
-# Worst endpoints, each source
+# Endpoint slacks and clock arrivals, each source
 set csv [open $out_dir/rc_correlation_worst.csv w]
 puts $csv "endpoint,[join [dict keys $slacks] ,]"
 foreach endpoint $endpoints index [lsearch -all $endpoints *] {
   set row [list $endpoint]
   foreach source [dict keys $slacks] {
     lappend row [format %.2f [lindex [dict get $slacks $source] $index]]
+  }
+  puts $csv [join $row ,]
+}
+close $csv
+set csv [open $out_dir/rc_correlation_clock.csv w]
+puts $csv "sink,[join [dict keys $arrivals] ,]"
+foreach sink $sinks index [lsearch -all $sinks *] {
+  set row [list [get_full_name $sink]]
+  foreach source [dict keys $arrivals] {
+    lappend row [format %.2f [lindex [dict get $arrivals $source] $index]]
   }
   puts $csv [join $row ,]
 }
@@ -532,7 +713,10 @@ if {[info exists ::env(RC_GLOBAL_ROUTE)] && $::env(RC_GLOBAL_ROUTE)} {
   report_timing_summary global_route
   dict set measured global_route [measure global_route]
   dict set slacks global_route [endpoint_slacks $endpoints]
+  dict set arrivals global_route [clock_arrivals]
   report_ratios global_route
-  report_worst global_route
+  report_strata global_route
+  report_endpoints global_route
+  report_clock global_route
 }
 close $report
