@@ -95,6 +95,7 @@ def parts(path):
         launch = path["source_path"][0]["arrival"] * PS
     return {
         "slack": path["slack"] * PS,
+        "nominal_skew": capture / 1.05 - launch / 0.95,
         "launch": launch,
         "capture": capture,
         "skew": capture + crpr - launch,
@@ -145,6 +146,7 @@ def main():
     parser.add_argument("folder")
     parser.add_argument("--margin", type=float, default=8.0)
     parser.add_argument("--chains", help="chains.txt of the stage after hold repair")
+    parser.add_argument("--against", help="folder of the same database under other parasitics")
     parser.add_argument("--csv")
     args = parser.parse_args()
     print(f"hold causes: reading {args.folder}", file=sys.stderr)
@@ -230,6 +232,7 @@ def main():
             data = [row[f"data_{corner}"] for row in timed]
             hold = [row[f"hold_{corner}"] for row in timed]
             unc = [row[f"uncertainty_{corner}"] for row in timed]
+            nominal = [row[f"nominal_skew_{corner}"] for row in timed]
             under = sum(1 for s in slack if s < args.margin)
             failing = sum(1 for s in slack if s < 0)
             skew_only = sum(1 for row in timed if row[f"slack_{corner}"] < args.margin
@@ -237,7 +240,8 @@ def main():
             margin_only = sum(1 for s in slack if 0 <= s < args.margin)
             print(f"  {corner:7s} slack median {median(slack):6.1f} worst {min(slack):6.1f}; "
                   f"under {args.margin:g}: {under}, under 0: {failing}, margin only: {margin_only}, "
-                  f"cleared by zero skew: {skew_only}; medians: skew {median(skew):5.1f}, "
+                  f"cleared by zero skew: {skew_only}; medians: skew {median(skew):5.1f} "
+                  f"(without derates {median(nominal):5.1f}), "
                   f"hold time {median(hold):5.1f}, uncertainty {median(unc):4.1f}, data {median(data):5.1f}")
         leaves = collections.Counter(row.get("leaves", "untimed") for row in members)
         capture = collections.Counter(row.get("capture_leaf", "") for row in members)
@@ -248,6 +252,31 @@ def main():
         setups = [row["setup"] for row in members if row["setup"] == row["setup"]]
         if setups:
             print(f"  setup slack at the end: median {median(setups):.1f} ps, worst {min(setups):.1f} ps")
+
+    # Compare the slack of each chain end with another folder's
+    if args.against:
+        other = {corner: {} for corner in corners}
+        for corner in corners:
+            name = os.path.join(args.against, f"ends_{corner}.json")
+            if not os.path.exists(name):
+                continue
+            for path in read_paths(name):
+                for point in path["source_path"]:
+                    pin = clean(point["pin"])
+                    known = other[corner].get(pin)
+                    if pin in ends and (known is None or path["slack"] < known["slack"]):
+                        other[corner][pin] = path
+        print(f"\nslack here less slack in {args.against}, median (10th to 90th percentile):")
+        for name, members in sorted(classes.items(), key=lambda item: -len(item[1])):
+            line = []
+            for corner in corners:
+                differences = sorted(row[f"slack_{corner}"] - other[corner][row["pin"]]["slack"] * PS
+                                     for row in members if f"slack_{corner}" in row and row["pin"] in other[corner])
+                if differences:
+                    low = differences[len(differences) // 10]
+                    high = differences[(len(differences) * 9) // 10]
+                    line.append(f"{corner} {median(differences):+5.1f} ({low:+.1f} to {high:+.1f})")
+            print(f"  {name:40s} " + ", ".join(line))
 
     # Cross the counted kinds with the classes
     print("\nchain ends by counted kind and class:")
