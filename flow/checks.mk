@@ -36,7 +36,7 @@ check-clock-slew: $(FLOW_BUILD)/$(LAYOUT_STAGE).odb scripts/check_clock_slew.tcl
 	for corner in $(LAYOUT_CORNERS); do \
 	  for mode in $(CLOCK_SLEW_MODES); do \
 	    grep -h "^check clock slew: \(PASS\|FAIL\) " $(LOGS)/check_clock_slew_$(LAYOUT_STAGE)_$${corner}_$$mode.log \
-	      || echo "check clock slew: FAIL $$mode $$corner, no verdict"; \
+	      || { echo "check clock slew: FAIL $$mode $$corner, no verdict"; failed=1; }; \
 	  done; \
 	done; \
 	if [ $$failed -ne 0 ]; then echo "check-clock-slew: failed on $(LAYOUT_STAGE)"; exit 1; fi; \
