@@ -408,6 +408,15 @@ clock edit may only move a leaf inside the 80 ps. ``pclk`` has the same leaf
 structure without the sizing step, because its 5 ns period leaves the skew
 free.
 
+The clock slew limit of 60 ps applies at every pin of both clock trees
+(tree buffers, leaf drivers, delay buffers, clock gates, register and SRAM
+clock pins) at every corner, so the tree must meet it at SS, where slews are
+largest. Both SDC files carry it as ``set_max_transition -clock_path 60``,
+and ``make check-clock-slew`` measures it on the extraction of the final
+database at SS, TT and FF in both modes. Release 1.0 met it at TT (58.9 ps at
+the register clock pins) but not at SS, where 280 of its 10,466 clock pins
+read more than 60 ps (worst 84.7 ps).
+
 Hold is repaired to 8 ps above the 8 ps hold uncertainty at the clock tree
 stage, at global routing and in the route ECO on the extracted parasitics. A
 direct scan hop (one flop's QN to the next one's SI) has 11 to 15 ps of slack

@@ -24,6 +24,12 @@ those of run n2 in `runs/signoff.csv`. Run rel1's final database and GDS are
 equal byte for byte to run n2's (same md5), and its sign-off report carries
 the same figures.
 
+The main branch has moved on from release 1.0 towards release 1.1, which
+recovers power and area with the same function, outline, grid, pins and
+targets (see Release 1.1 in work). It has not been built through since, so
+the figures below are release 1.0's, and you rebuild release 1.0 with `make
+signoff` at commit a752d95.
+
 The sign-off's `lock` item is not applicable in a clone without the locked
 limits beside it. It is compared, and passes, in the project's own checkout
 and in run rel1. Run rel1's figures are in the table below, and the way
@@ -178,6 +184,48 @@ not see it.
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `runs/` | run table and records |
 
+## Release 1.1 in work
+
+Release 1.1 has these targets against release 1.0: workload cell power at
+TT at least 10% lower and its leakage at least 20% lower, standard-cell
+area at least 5% lower, at most 1,000 hold buffers, a clock tree built for
+60 ps of slew at SS at every clock pin, and setup of at least +20 ps at SS
+after the clock tree repair on a calibrated estimate, with at most one route
+ECO pass. Every target of release 1.0 still holds.
+
+Release 1.0's budget comes first. `make power-breakdown` splits the final
+database's workload power at TT and its cell area by group
+(`doc/plan.rst`, Power budget, and `runs/power_recovery.rst`). Of 58.32 mW
+of cell power in run rel1, logic takes 48.2%, registers 22.0%, the clock
+network 10.1%, and the 14,991 buffers that timing-driven global placement
+inserts at an overflow of 0.63 take 9.48 mW (16.3%) and 1,299.5 um2 (8.7% of
+the area). SLVT cells draw 88% of the 0.420 mW of leakage.
+
+What main holds now, none of it built through yet:
+
+- Scan chains are ordered by clock leaf in the clock tree stage by default
+  (`SCAN_ORDER=leaf`, trial t7).
+- Both SDC files hold the clock slew to 60 ps with `set_max_transition
+  -clock_path`, which the sign-off's electrical check applies at every
+  corner, and `make check-clock-slew` (one of the own checks of `make
+  signoff`) measures every pin of both clock trees at SS, TT and FF in both
+  modes on the stage's extraction. On run rel1's final database it fails:
+  280 of 10,466 clock pins over 60 ps at SS (worst 84.7 ps), 19 at TT (69.0
+  ps) and 2 at FF (62.3 ps). The clock tree stage does not meet it yet, so a
+  `make signoff` of main fails this check and the sign-off's slew item until
+  it does.
+- The placement estimate's wire resistance and capacitance are fitted to run
+  rel1's routed extraction (run pl7, `runs/rc_correlation.rst`). The worst
+  endpoints within the repair margin now read +0.5 ps against extraction,
+  and the clock arrival +0.3 ps (before: +11.1 and +22.2 ps).
+- `scripts/hold_paths.tcl` and `scripts/hold_causes.py` sort the hold
+  buffers' paths by cause.
+
+Trials on release 1.0's databases are in progress for the placement
+buffering, a power recovery stage on the routed database (threshold raising
+and downsizing on paths with slack), and hold repair. None of them is in
+the flow yet.
+
 ## Open items
 
 - Setup after the clock tree stage was -4.6 ps in runs n2 and rel1, short of the +20
@@ -199,16 +247,16 @@ not see it.
   tree from 2,677 to 1,424, those ending at scan inputs from 1,287 to 95
   chains, and those of global routing from 267 to 77, with 738 buffers on
   hops over 10 um; setup read -1.0 ps after the tree (release -4.6) and
-  -63.0 ps at global routing (release -57.6). It has not been routed, so it
-  stays off by default, and the release was built without it.
-- The clock-pin slew is 58.9 ps at TT against the sign-off's 60 ps. Two
-  leaves give their pins more than 60 ps at SS on placement parasitics
-  (worst 78.9 ps, an ICGx5 on 10 registers over 45.9 um).
-- The placement estimate's wire capacitance is fitted to run m2's
-  extraction, but its resistance is not, and the worst 100 setup endpoints
-  still read 18 ps better than extracted (`runs/rc_correlation.rst`). The
-  estimate also puts the clock's insertion delay about 60 ps above the
-  extraction (326 against 265.5 ps at SS).
+  -63.0 ps at global routing (release -57.6). It has not been routed yet.
+  Release 1.0 was built without it, and it is the default since.
+- The clock-pin slew of release 1.0 is 58.9 ps at TT against the sign-off's
+  60 ps, and `make check-clock-slew` finds 280 clock pins over 60 ps at SS
+  on its final database (worst 84.7 ps). Release 1.1's SDC limits it at
+  every corner, and the clock tree stage does not meet that yet.
+- Release 1.0's placement estimate read the worst 100 setup endpoints 18 ps
+  better than extracted and the clock's insertion delay about 60 ps high
+  (326 against 265.5 ps at SS). The estimate is now fitted to run rel1's
+  extraction (run pl7), which no full build has used yet.
 - Detailed routing of run n1 ended without a message in its second pass at
   12 threads (41.2 GB), at the moment the session's shell ended, and routed
   clean at 10 threads (40.9 GB peak; run n2 40.5 GB). The cause of the first
