@@ -353,6 +353,16 @@ without macros unless marked.
      - 14,413
      - 121,613
      - ``.ci/run`` with an empty HOME from a clean clone of f95ee14 (the scan order change) at the default thread counts, beside release 1.0's ``--release`` run: passed in 1,411 s; scan stage database equal to rel1's (ci_time.rst)
+   * - ci9
+     - 1
+     - global placement
+     - -113.3
+     - -27.78
+     -
+     -
+     - 14,455
+     - 122,440
+     - ``.ci/run`` with an empty HOME from a clean clone of d2231c0 (clock slew limit in both SDC files, estimate fitted to rel1's extraction) at the default thread counts, beside trials that held the one-minute load at 22 to 27: passed in 2,689 s (ci_time.rst)
 
 Layout pictures
 ---------------

@@ -242,3 +242,10 @@ clock tree stage and moves the scan stage's procedures into
 (23 min 31 s). Its scan stage wrote a ``4_scan.odb`` equal byte for byte to
 run rel1's, and global placement read -120.3 ps as in runs n2 and rel1. The
 shared machine makes this an upper bound, as for ci3 and ci4.
+
+Run ci9 ran the same way at commit d2231c0, which adds the clock slew limit
+to both SDC files and the estimate fitted to run rel1's extraction, while
+flow trials at 3 and 4 threads each held the one-minute load at 22 to 27 on
+the 15 cores. It passed in 2,689 s (44 min 49 s), an upper bound that says
+nothing of CI's own time. Global placement read -113.3 ps and 122,440 cells
+with the fitted estimate (ci8: -120.3 ps, 121,613 cells).
