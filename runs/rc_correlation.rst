@@ -5,7 +5,7 @@ Placement and the clock tree time the design on parasitics estimated from
 Steiner trees over the pin positions, with per-unit-length values from
 ``flow/setup.tcl`` (``set_wire_estimate``). This record compares that estimate
 with the OpenRCX extraction on one routed database, so that the cells are the
-same under both, and fits the estimate's values to it. Run pl7 measured
+same under both, and fits the estimate's values to it. Run pl13 measured
 release 1.0's routed database, run rel1's ``6_3_route.odb`` against its
 ``6_3_route.spef`` (``flow/extract.tcl``), before any ECO. Timing is at SS
 with propagated clocks.
@@ -19,7 +19,8 @@ It writes ``rc_correlation.rpt``, one row per sampled net
 (``rc_correlation_nets.csv``), the slacks of the 1,000 endpoints that are worst
 under extraction (``rc_correlation_worst.csv``) and the arrival at each of the
 8,092 core clock sinks, register and SRAM clock pins
-(``rc_correlation_clock.csv``), under every source.
+(``rc_correlation_clock.csv``), under every source. Run pl13 took 9
+minutes at 4 threads.
 
 Sample
 ------
@@ -69,19 +70,20 @@ Cause
 
 Release 1.0's estimate read the routed database 34.6 ps optimistic on the
 worst 100 endpoints (run m2's database had read 18.1 ps). The error is not in
-the layers' resistance: a least-squares fit of the extracted resistance of
-670 sampled nets to their routed length by layer and their via count gives
-0.030 kOhm/um on M2 and M3, 0.018 on M4 and M5, 0.012 on M6 and 17.5 Ohm per
-via, within 0.2% of every net. That is the kit's table, and its mixture over
-the layers a signal net uses is lower than the estimate's 0.0323 kOhm/um.
+the layers' resistance. A least-squares fit of the extracted resistance of
+2,914 sampled signal nets to their routed length on each layer and their via
+count gives 0.0304 kOhm/um on M2, 0.0313 on M3, 0.0178 on M4, 0.0182 on M5,
+0.0116 on M6 and 17.5 Ohm per via, with a median error of 0.4% per net. That
+is close to the kit's layer table, and its mixture over the layers that a
+signal net uses lies below the estimate's 0.0323 kOhm/um.
 
 The error lies in the nets with many loads. Routed, they run much longer
 from driver to load than their Steiner tree, though their total length and
-capacitance are close. Their extracted wire delay is twice the estimate's,
-and so is their load slew. The worst 100 paths of the extraction lose on
-average 30.4 ps in wire delay and 2.9 ps in cell delay against the
-estimate, and most of it on one or two long nets of 25 to 40 loads behind a
-BUFx6f or BUFx10 of the placement's buffering, for example::
+capacitance are close, so their extracted wire delay and load slew reach
+about twice the estimate's. The worst paths of the extraction cross one or
+two such nets, of 25 to 40 loads behind a BUFx6f or BUFx10 of the
+placement's buffering. ``report_net`` and ``report_dcalc`` on one of them,
+under each source::
 
   place35452/Y -> _117340_/A (BUFx10, 39 loads, 51.7 um)
     extraction: Rpi 1.67 kOhm, wire delay 55.4 ps, load slew 168.4 ps
@@ -120,9 +122,10 @@ takes one resistance per micron for every signal net, so no value fits both
 ends of the table.
 
 The clock tree read 22.2 ps late on average, because the estimate put more
-capacitance than the route on the long nets at the top of the tree: the
-clock port's net reads 16.0 fF against 11.5 fF extracted, and it alone adds
-about 14 ps through the driving cell and the root buffer.
+capacitance than the route on the long nets at the top of the tree. On the
+worst path's clock, ``report_checks`` shows the clock port's net at 16.0 fF
+against 11.5 fF extracted, which alone adds about 14 ps through the port's
+driving cell and the root buffer.
 
 Fit
 ---

@@ -124,8 +124,10 @@ dict for {stratum nets} $strata {
 }
 note "sample: [llength $signal_nets] of $signal_count routed signal nets, all [llength $clock_nets] clock nets"
 
-# Routed length per layer, read from the wire's paths
-proc routed_layers {net} {
+# Routed length per layer and via count, read from the wire's paths
+proc routed_layers {net vias_name} {
+  upvar 1 $vias_name vias
+  set vias 0
   set decoder [odb::dbWireDecoder]
   $decoder begin [$net getWire]
   set lengths [dict create]
@@ -137,6 +139,10 @@ proc routed_layers {net} {
     }
     if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
       set last ""
+      continue
+    }
+    if {$op == $odb::dbWireDecoder_TECH_VIA || $op == $odb::dbWireDecoder_VIA} {
+      incr vias
       continue
     }
     if {$op != $odb::dbWireDecoder_POINT && $op != $odb::dbWireDecoder_POINT_EXT} {
@@ -155,7 +161,7 @@ proc routed_layers {net} {
 
 set nets [dict create]
 foreach net [concat $clock_nets $signal_nets] {
-  set lengths [routed_layers $net]
+  set lengths [routed_layers $net vias]
   set top 0
   set total 0
   dict for {level length} $lengths {
@@ -195,7 +201,7 @@ foreach net [concat $clock_nets $signal_nets] {
   if {[info exists net_stratum([$net getName])]} {
     set stratum $net_stratum([$net getName])
   }
-  dict set nets [$net getName] [dict create class $class stratum $stratum layers $lengths weight $weight fanout [llength $loads] \
+  dict set nets [$net getName] [dict create class $class stratum $stratum layers $lengths vias $vias weight $weight fanout [llength $loads] \
     hpwl [expr {([$box dx] + [$box dy]) / double($dbu)}] \
     routed [expr {$total / double($dbu)}] pins $pins net [get_full_name [get_nets -of_objects $net_pin]]]
 }
@@ -350,6 +356,93 @@ proc report_timing_summary {source} {
 read_spef $spef
 report_timing_summary extraction
 set measured [dict create extraction [measure extraction]]
+
+# Fit the extracted resistance of the sampled signal nets to their routed
+# length on each layer and their via count, by least squares, over the
+# layers that carry at least 1% of the sampled wire
+proc solve {matrix vector} {
+  set size [llength $vector]
+  for {set col 0} {$col < $size} {incr col} {
+    set pivot $col
+    for {set row $col} {$row < $size} {incr row} {
+      if {abs([lindex $matrix $row $col]) > abs([lindex $matrix $pivot $col])} {
+        set pivot $row
+      }
+    }
+    set swap [lindex $matrix $col]
+    lset matrix $col [lindex $matrix $pivot]
+    lset matrix $pivot $swap
+    set swap [lindex $vector $col]
+    lset vector $col [lindex $vector $pivot]
+    lset vector $pivot $swap
+    for {set row [expr {$col + 1}]} {$row < $size} {incr row} {
+      set factor [expr {[lindex $matrix $row $col] / [lindex $matrix $col $col]}]
+      for {set k $col} {$k < $size} {incr k} {
+        lset matrix $row $k [expr {[lindex $matrix $row $k] - $factor * [lindex $matrix $col $k]}]
+      }
+      lset vector $row [expr {[lindex $vector $row] - $factor * [lindex $vector $col]}]
+    }
+  }
+  set result [lrepeat $size 0.0]
+  for {set row [expr {$size - 1}]} {$row >= 0} {incr row -1} {
+    set sum [lindex $vector $row]
+    for {set k [expr {$row + 1}]} {$k < $size} {incr k} {
+      set sum [expr {$sum - [lindex $matrix $row $k] * [lindex $result $k]}]
+    }
+    lset result $row [expr {$sum / [lindex $matrix $row $row]}]
+  }
+  return $result
+}
+
+set level_length [dict create]
+dict for {name info} $nets {
+  if {[dict get $info class] ne "clock"} {
+    dict for {level length} [dict get $info layers] {
+      dict incr level_length $level $length
+    }
+  }
+}
+set total_length [tcl::mathop::+ {*}[dict values $level_length]]
+set fit_levels {}
+foreach level [lsort -integer [dict keys $level_length]] {
+  if {[dict get $level_length $level] >= 0.01 * $total_length} {
+    lappend fit_levels $level
+  }
+}
+set size [expr {[llength $fit_levels] + 1}]
+set normal [lrepeat $size [lrepeat $size 0.0]]
+set moment [lrepeat $size 0.0]
+set samples {}
+dict for {name info} $nets {
+  if {[dict get $info class] eq "clock" || [dict get $info routed] < 5.0} {
+    continue
+  }
+  set row [lmap level $fit_levels {
+    expr {[dict exists $info layers $level] ? [dict get $info layers $level] / double($dbu) : 0.0}
+  }]
+  lappend row [dict get $info vias]
+  set resistance [expr {[rsz::sum_parasitic_network_resist [get_nets [dict get $info net]]] / 1000.0}]
+  lappend samples [list $row $resistance]
+  for {set i 0} {$i < $size} {incr i} {
+    lset moment $i [expr {[lindex $moment $i] + [lindex $row $i] * $resistance}]
+    for {set k 0} {$k < $size} {incr k} {
+      lset normal $i $k [expr {[lindex $normal $i $k] + [lindex $row $i] * [lindex $row $k]}]
+    }
+  }
+}
+set layer_resistance [solve $normal $moment]
+set errors {}
+foreach sample $samples {
+  lassign $sample row resistance
+  set estimate [tcl::mathop::+ {*}[lmap x $row r $layer_resistance {expr {$x * $r}}]]
+  lappend errors [expr {abs($estimate - $resistance) / max(1e-9, $resistance)}]
+}
+set line "extracted resistance by layer over [llength $samples] signal nets:"
+foreach level $fit_levels r [lrange $layer_resistance 0 end-1] {
+  append line [format " M%d %.4f" $level $r]
+}
+note [format "%s kOhm/um, via %.1f Ohm, median error %.1f%%" $line \
+  [expr {1000.0 * [lindex $layer_resistance end]}] [expr {100.0 * [quantile $errors 0.5]}]]
 set worst_paths [find_timing_paths -path_delay max -group_path_count $endpoint_count \
   -endpoint_path_count 1 -sort_by_slack]
 set worst {}
