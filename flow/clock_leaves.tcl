@@ -145,15 +145,8 @@ proc net_slew {net} {
   return $worst
 }
 
-# Read a buffer's own output pin as well, which the sign-off bounds too. A
-# leaf buffer sized for the arrival of its one SRAM clock pin read 48 ps at
-# the pin and 61 ps at its output.
 proc leaf_slew {inst output} {
-  set slew [net_slew [[$inst findITerm $output] getNet]]
-  if {[string match BUF* [[$inst getMaster] getName]]} {
-    set slew [expr {max($slew, [get_property [get_pins [$inst getName]/$output] slew_max])}]
-  }
-  return $slew
+  return [net_slew [[$inst findITerm $output] getNet]]
 }
 
 # Resize the leaf drivers so that their loads' mean arrival comes nearest the
@@ -169,7 +162,6 @@ proc tune_leaves {leaves target tolerance rounds max_slew} {
     BUF {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
   }
   for {set round 1} {$round <= $rounds} {incr round} {
-    estimate_parasitics -placement
     set changed 0
     set errors {}
     set worst_slew 0.0
@@ -185,26 +177,17 @@ proc tune_leaves {leaves target tolerance rounds max_slew} {
       set error [expr {[leaf_arrival $inst $output] - $target}]
       set slew [leaf_slew $inst $output]
       if {abs($error) > $tolerance || $slew > $max_slew} {
-        # A swap drops the wire parasitics of the leaf's nets until the next
-        # estimate, so the trials read no wire. Read the present step last,
-        # also without wire, and add the wire's share that it shows to every
-        # trial.
+        set best_step -1
         set top $step
-        foreach trial [list [expr {$step - 1}] [expr {$step + 1}] $step] {
+        foreach trial [list $step [expr {$step - 1}] [expr {$step + 1}]] {
           if {$trial < 0 || $trial >= [llength $ladder]} {
             continue
           }
           replace_cell $name [lindex $ladder $trial]
-          dict set tried $trial [list [expr {[leaf_arrival $inst $output] - $target}] [leaf_slew $inst $output]]
-          set top [expr {max($top, $trial)}]
-        }
-        lassign [dict get $tried $step] bare_error bare_slew
-        set best_step -1
-        dict for {trial reading} $tried {
-          lassign $reading trial_error trial_slew
-          set trial_error [expr {$trial_error + $error - $bare_error}]
-          set trial_slew [expr {$trial_slew + $slew - $bare_slew}]
+          set trial_error [expr {[leaf_arrival $inst $output] - $target}]
+          set trial_slew [leaf_slew $inst $output]
           dict set tried $trial [list $trial_error $trial_slew]
+          set top [expr {max($top, $trial)}]
           if {$trial_slew <= $max_slew && ($best_step < 0 || abs($trial_error) < abs($best_error))} {
             set best_step $trial
             set best_error $trial_error
@@ -297,7 +280,6 @@ proc halve_sinks {sinks} {
 # Halve a leaf's sinks and give the second half a copy of the leaf driver,
 # with the same inputs, at its centre. Returns the new leaf.
 proc split_leaf {block dbu leaf} {
-  global delay_buffers
   lassign $leaf inst output
   set net [[$inst findITerm $output] getNet]
   lassign [halve_sinks [net_sinks $net $dbu]] first second
@@ -313,27 +295,6 @@ proc split_leaf {block dbu leaf} {
   }
   place_leaf $inst [group_centre $first $dbu]
   place_leaf $copy [group_centre $second $dbu]
-
-  # Give the copy of a delayed leaf a delay buffer of its own. Sharing the
-  # leaf's, one BUFx2 came to drive two gates 35 um apart at 66 to 73 ps.
-  set input [expr {$output eq "Y" ? "A" : "CLK"}]
-  set driver [[[$inst findITerm $input] getNet] getFirstOutput]
-  if {$driver ne "NULL" && [string match clkdelay_* [[$driver getInst] getName]]} {
-    set delay [$driver getInst]
-    set buffer [odb::dbInst_create $block [$delay getMaster] "clkdelay_$delay_buffers"]
-    set delay_net [odb::dbNet_create $block "clkdelay_${delay_buffers}_net"]
-    $delay_net setSigType CLOCK
-    [$buffer findITerm A] connect [[$delay findITerm A] getNet]
-    [$buffer findITerm Y] connect $delay_net
-    [$copy findITerm $input] disconnect
-    [$copy findITerm $input] connect $delay_net
-    if {[$inst getGroup] ne "NULL"} {
-      [$inst getGroup] addInst $buffer
-    }
-    place_leaf $buffer [$copy getLocation]
-    place_leaf $delay [$inst getLocation]
-    incr delay_buffers
-  }
   return [list $copy $output]
 }
 

@@ -196,11 +196,7 @@ set target [lindex $arrivals [expr {[llength $arrivals] / 2}]]
 puts [format "cts: median register arrival %.1f ps" $target]
 tune_leaves $core_leaves $target 4.0 2 $leaf_slew_limit
 tune_leaves $pclk_leaves 0.0 1e9 2 $leaf_slew_limit
-
-# Bound the tree last, on the legal placement of the resized leaves, until a
-# round on fresh parasitics changes nothing
-detailed_placement
-repair_tree_slew $block $dbu $leaf_slew_limit 4
+repair_tree_slew $block $dbu $leaf_slew_limit 2
 detailed_placement
 estimate_parasitics -placement
 write_db $build_dir/6_0_tree.odb
