@@ -145,8 +145,8 @@ $(FLOW_BUILD)/6_4_swap.odb: $(STAMPS)/swap.md5
 	ECO_INPUT=$(FLOW_BUILD)/6_3_route.odb $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/6_4_extract.log
 	ECO_INPUT=$(FLOW_BUILD)/6_3_route.odb ECO_OUTPUT=$@ $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/6_4_swap.log
 
-$(STAMPS)/reroute.md5: $(FLOW_BUILD)/6_4_swap.odb flow/route_eco.tcl flow/test_controls.tcl $(STAGE_SCRIPTS) FORCE
-	$(call update_stamp,$(FLOW_BUILD)/6_4_swap.odb flow/route_eco.tcl flow/test_controls.tcl $(STAGE_SCRIPTS))
+$(STAMPS)/reroute.md5: $(FLOW_BUILD)/6_4_swap.odb flow/route_eco.tcl flow/clock_leaves.tcl flow/test_controls.tcl $(STAGE_SCRIPTS) FORCE
+	$(call update_stamp,$(FLOW_BUILD)/6_4_swap.odb flow/route_eco.tcl flow/clock_leaves.tcl flow/test_controls.tcl $(STAGE_SCRIPTS))
 
 $(FLOW_BUILD)/6_5_reroute.odb: $(STAMPS)/reroute.md5
 	ROUTE_ECO_INPUT=$(FLOW_BUILD)/6_4_swap.odb ROUTE_ECO_OUTPUT=$@ $(ROUTE_OPENROAD) flow/route_eco.tcl 2>&1 | tee $(LOGS)/6_5_reroute.log
@@ -158,8 +158,8 @@ $(FLOW_BUILD)/6_6_swap.odb: $(STAMPS)/swap2.md5
 	ECO_INPUT=$(FLOW_BUILD)/6_5_reroute.odb $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/6_6_extract.log
 	ECO_INPUT=$(FLOW_BUILD)/6_5_reroute.odb ECO_OUTPUT=$@ $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/6_6_swap.log
 
-$(STAMPS)/repair.md5: $(FLOW_BUILD)/6_6_swap.odb flow/route_eco.tcl flow/test_controls.tcl $(STAGE_SCRIPTS) FORCE
-	$(call update_stamp,$(FLOW_BUILD)/6_6_swap.odb flow/route_eco.tcl flow/test_controls.tcl $(STAGE_SCRIPTS))
+$(STAMPS)/repair.md5: $(FLOW_BUILD)/6_6_swap.odb flow/route_eco.tcl flow/clock_leaves.tcl flow/test_controls.tcl $(STAGE_SCRIPTS) FORCE
+	$(call update_stamp,$(FLOW_BUILD)/6_6_swap.odb flow/route_eco.tcl flow/clock_leaves.tcl flow/test_controls.tcl $(STAGE_SCRIPTS))
 
 $(FLOW_BUILD)/6_7_repair.odb: $(STAMPS)/repair.md5
 	ROUTE_ECO_INPUT=$(FLOW_BUILD)/6_6_swap.odb ROUTE_ECO_OUTPUT=$@ $(ROUTE_OPENROAD) flow/route_eco.tcl 2>&1 | tee $(LOGS)/6_7_repair.log

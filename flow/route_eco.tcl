@@ -5,9 +5,10 @@
 # estimated hold at +8.1 ps, and its extracted database read -14.4 ps at FF,
 # with net58735 at 0.340 ns of slew at SS. This stage repairs such misses on
 # the extracted parasitics, with every cell of the routed database locked
-# except the new and resized ones, and routes the changed nets again. Its
-# clock edits were retired, because the tree is now balanced at the clock
-# tree stage (flow/cts.tcl).
+# except the new and resized ones, and routes the changed nets again. The
+# tree is balanced at the clock tree stage (flow/cts.tcl); this stage only
+# bounds the routed tree's slew, first, so that the repairs after it see the
+# clock arrivals that its edits give.
 
 source flow/setup.tcl
 set input [expr {[info exists ::env(ROUTE_ECO_INPUT)] ? $::env(ROUTE_ECO_INPUT) : "$build_dir/6_3_route.odb"}]
@@ -92,6 +93,151 @@ set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-M7 0.2
 global_route -start_incremental
+
+# Clock slew repair on the extracted parasitics
+# The clock tree stage bounds every clock pin at 54 ps at SS on the
+# placement estimate, and run n3's routed tree still read up to 83.7 ps at
+# SS. Two causes show on its extraction: the wire of nets that run 130 to
+# 210 um, at the top of the tree and on a few leaves whose far register
+# sits away from the rest, adds 25 to 60 ps between driver and load, and a
+# few delay buffers and clock gate copies drive their loads at 60 to 74 ps
+# at their own output. A clock net with a pin (driver output or load) over
+# the bound at SS is repaired by the first of these that applies:
+#   - where the wire adds more than 15 ps, or the driver is the strongest
+#     of its family, the half of its loads nearest the farthest one moves
+#     behind a new LVT clock buffer at their centre (clkbuf_eco_N), so that
+#     the long wire drives one pin;
+#   - otherwise its driver steps up one drive in its own family and flavour
+#     (the extracted wire stays on the net), two where it is 10 ps over.
+# The bound is 57 ps on a net's extraction, which a resize keeps, and 50 ps
+# on a split net, which is judged on its placement estimate until it is
+# routed and extracted. Clock pins between 50 and 57 ps on extraction are
+# left alone: sizing up each of run n3's 149 such drivers in a trial moved
+# the clock arrivals enough to take setup from -4.5 to -38.4 ps. The
+# second pass of this stage judges the first pass's repairs extracted.
+source flow/clock_leaves.tcl
+set clock_slew_bound 57.0
+set clock_estimate_bound 50.0
+set estimated_clock_nets [dict create]
+set clock_ladders {
+  BUF {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+  ICG {ICGx1_ASAP7_75t_R ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
+}
+set clock_split_buffer BUFx12f_ASAP7_75t_L
+
+# Worst slew of a clock net's driver output and of its loads
+proc clock_net_slews {net driver} {
+  set output [get_property [sta_pin $driver] slew_max]
+  set load [net_slew $net]
+  return [list $output [expr {max($output, $load)}]]
+}
+
+# Move the half of a net's loads nearest its farthest load behind a new
+# buffer at their centre
+proc split_far_loads {net driver index} {
+  global block dbu db clock_split_buffer
+  lassign [$driver getAvgXY] found dx dy
+  set sinks [net_sinks $net $dbu]
+  set far [lindex [lsort -real -decreasing -index 0 [lmap sink $sinks {
+    list [expr {abs([lindex $sink 1] * $dbu - $dx) + abs([lindex $sink 2] * $dbu - $dy)}] $sink
+  }]] 0 1]
+  lassign $far - fx fy
+  set near_far [lsort -real -index 0 [lmap sink $sinks {
+    list [expr {abs([lindex $sink 1] - $fx) + abs([lindex $sink 2] - $fy)}] $sink
+  }]]
+  set count [expr {([llength $sinks] + 1) / 2}]
+  set group [lmap item [lrange $near_far 0 [expr {$count - 1}]] {lindex $item 1}]
+  set master [$db findMaster $clock_split_buffer]
+  set buffer [odb::dbInst_create $block $master "clkbuf_eco_$index"]
+  [$buffer findITerm A] connect $net
+  attach_group $block $buffer Y $group "clknet_eco_$index"
+  lassign [group_centre $group $dbu] x y
+  place_leaf $buffer [list [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]]
+  global estimated_clock_nets
+  foreach changed [list $net [[$buffer findITerm Y] getNet]] {
+    estimate_net $changed
+    dict set estimated_clock_nets [$changed getName] 1
+  }
+  return "[llength $group] of [llength $sinks] loads behind clkbuf_eco_$index"
+}
+
+set clock_splits 0
+set clock_resized 0
+set clock_left {}
+for {set round 1} {$round <= 4} {incr round} {
+  set repaired 0
+  set worst 0.0
+  set clock_left {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      continue
+    }
+    set cell [[[$driver getInst] getMaster] getName]
+    if {![regexp {^(BUF|ICG|INV|HB)} $cell]} {
+      continue
+    }
+    lassign [clock_net_slews $net $driver] output slew
+    set worst [expr {max($worst, $slew)}]
+    set name [$net getName]
+    set bound [expr {[dict exists $estimated_clock_nets $name] ? $clock_estimate_bound : $clock_slew_bound}]
+    if {$slew <= $bound} {
+      continue
+    }
+    set family [expr {[string match ICG* $cell] ? "ICG" : "BUF"}]
+    set ladder [dict get $clock_ladders $family]
+    set step [lsearch $ladder $cell]
+    set loads [llength [net_sinks $net $dbu]]
+    if {($slew - $output > 15.0 || $step == [llength $ladder] - 1) && $loads >= 2 && [regexp {^BUF|^ICG} $cell]} {
+      note [format "clock round %d: %s %.1f ps (driver %.1f ps), %s" $round $name $slew $output \
+        [split_far_loads $net $driver $clock_splits]]
+      incr clock_splits
+      incr repaired
+      continue
+    }
+    if {$step < 0 || $step == [llength $ladder] - 1} {
+      lappend clock_left [format "%s %.1f ps (%s)" $name $slew $cell]
+      continue
+    }
+    # Step up within the flavour: an RVT cell takes the RVT twin of the
+    # next LVT drive where the kit has one
+    set inst [$driver getInst]
+    regexp {_ASAP7_75t_(L|R|SL)$} $cell -> flavour
+    set steps [expr {$slew > $bound + 10.0 ? 2 : 1}]
+    set bigger $cell
+    while {$steps > 0 && $step < [llength $ladder] - 1} {
+      incr step
+      set next [lindex $ladder $step]
+      if {$flavour eq "R" && [$db findMaster [regsub {_L$} $next _R]] ne "NULL"} {
+        set next [regsub {_L$} $next _R]
+      }
+      if {$next ne $bigger} {
+        set bigger $next
+        incr steps -1
+      }
+    }
+    if {$bigger eq $cell} {
+      lappend clock_left [format "%s %.1f ps (%s)" $name $slew $cell]
+      continue
+    }
+    replace_cell [$inst getName] $bigger
+    note [format "clock round %d: %s %.1f ps (driver %.1f ps), %s %s to %s" $round $name $slew $output \
+      [$inst getName] $cell $bigger]
+    incr clock_resized
+    incr repaired
+  }
+  note [format "clock round %d: worst clock pin slew %.1f ps at SS before the round, %d nets repaired" $round $worst $repaired]
+  if {$repaired == 0} {
+    break
+  }
+}
+foreach item $clock_left {
+  note "clock slew over the bound at the top of its ladder: $item"
+}
+note "clock slew repair: $clock_splits nets split, $clock_resized drivers sized up, [llength $clock_left] left over the bound"
 
 # Split the nets over the slew limit on the extracted parasitics, at either
 # corner. repair_design judges a net by its own Steiner estimate, which put
