@@ -433,6 +433,20 @@ database at SS, TT and FF in both modes. Release 1.0 met it at TT (58.9 ps at
 the register clock pins) but not at SS, where 280 of its 10,466 clock pins
 read more than 60 ps (worst 84.7 ps).
 
+The placement estimate does not see every routed detour: run n3's tree met
+the 54 ps bound on the estimate and read up to 83.7 ps at SS on its routed
+extraction, on nets of the tree's last level that run 150 to 210 um on M4
+and M5 and on a few leaves with one far register. Each route ECO pass
+(``flow/route_eco.tcl``) therefore bounds the routed tree first, on the
+extracted parasitics at SS, before its timing repairs. A clock net with a
+pin over 57 ps has the half of its loads nearest its farthest load moved
+behind a new clock buffer (``clkbuf_eco_N``, BUFx12f LVT) where the wire
+adds more than 15 ps or the driver is the strongest of its family, and
+otherwise has its driver sized up within its family and flavour. A split
+net is held to 50 ps on its estimate until the second pass reads it
+extracted. These edits move a few leaves' arrivals, which the same pass's
+setup and hold repairs then see.
+
 Hold is repaired to 8 ps above the 8 ps hold uncertainty at the clock tree
 stage, at global routing and in the route ECO on the extracted parasitics. A
 direct scan hop (one flop's QN to the next one's SI) has 11 to 15 ps of slack

@@ -127,9 +127,9 @@ set clock_split_buffer BUFx12f_ASAP7_75t_L
 
 # Worst slew of a clock net's driver output and of its loads
 proc clock_net_slews {net driver} {
-  set output [get_property [sta_pin $driver] slew_max]
+  set driver_slew [get_property [sta_pin $driver] slew_max]
   set load [net_slew $net]
-  return [list $output [expr {max($output, $load)}]]
+  return [list $driver_slew [expr {max($driver_slew, $load)}]]
 }
 
 # Move the half of a net's loads nearest its farthest load behind a new
@@ -180,7 +180,7 @@ for {set round 1} {$round <= 4} {incr round} {
     if {![regexp {^(BUF|ICG|INV|HB)} $cell]} {
       continue
     }
-    lassign [clock_net_slews $net $driver] output slew
+    lassign [clock_net_slews $net $driver] driver_slew slew
     set worst [expr {max($worst, $slew)}]
     set name [$net getName]
     set bound [expr {[dict exists $estimated_clock_nets $name] ? $clock_estimate_bound : $clock_slew_bound}]
@@ -191,8 +191,8 @@ for {set round 1} {$round <= 4} {incr round} {
     set ladder [dict get $clock_ladders $family]
     set step [lsearch $ladder $cell]
     set loads [llength [net_sinks $net $dbu]]
-    if {($slew - $output > 15.0 || $step == [llength $ladder] - 1) && $loads >= 2 && [regexp {^BUF|^ICG} $cell]} {
-      note [format "clock round %d: %s %.1f ps (driver %.1f ps), %s" $round $name $slew $output \
+    if {($slew - $driver_slew > 15.0 || $step == [llength $ladder] - 1) && $loads >= 2 && [regexp {^BUF|^ICG} $cell]} {
+      note [format "clock round %d: %s %.1f ps (driver %.1f ps), %s" $round $name $slew $driver_slew \
         [split_far_loads $net $driver $clock_splits]]
       incr clock_splits
       incr repaired
@@ -224,7 +224,7 @@ for {set round 1} {$round <= 4} {incr round} {
       continue
     }
     replace_cell [$inst getName] $bigger
-    note [format "clock round %d: %s %.1f ps (driver %.1f ps), %s %s to %s" $round $name $slew $output \
+    note [format "clock round %d: %s %.1f ps (driver %.1f ps), %s %s to %s" $round $name $slew $driver_slew \
       [$inst getName] $cell $bigger]
     incr clock_resized
     incr repaired
