@@ -164,12 +164,17 @@ $(STAMPS)/repair.md5: $(FLOW_BUILD)/6_6_swap.odb flow/route_eco.tcl flow/clock_l
 $(FLOW_BUILD)/6_7_repair.odb: $(STAMPS)/repair.md5
 	ROUTE_ECO_INPUT=$(FLOW_BUILD)/6_6_swap.odb ROUTE_ECO_OUTPUT=$@ $(ROUTE_OPENROAD) flow/route_eco.tcl 2>&1 | tee $(LOGS)/6_7_repair.log
 
-$(STAMPS)/eco.md5: $(FLOW_BUILD)/6_7_repair.odb flow/extract.tcl flow/eco.tcl flow/test_controls.tcl $(STAGE_SCRIPTS) FORCE
-	$(call update_stamp,$(FLOW_BUILD)/6_7_repair.odb flow/extract.tcl flow/eco.tcl flow/test_controls.tcl $(STAGE_SCRIPTS))
+# The final stage ends with hold swaps at FF read as the sign-off reads the
+# port constraints, one corner with the parasitics first, and a setup check
+# at SS read the same way (flow/eco_hold.tcl)
+$(STAMPS)/eco.md5: $(FLOW_BUILD)/6_7_repair.odb flow/extract.tcl flow/eco.tcl flow/eco_hold.tcl flow/test_controls.tcl $(STAGE_SCRIPTS) FORCE
+	$(call update_stamp,$(FLOW_BUILD)/6_7_repair.odb flow/extract.tcl flow/eco.tcl flow/eco_hold.tcl flow/test_controls.tcl $(STAGE_SCRIPTS))
 
 $(FLOW_BUILD)/6_final.odb: $(STAMPS)/eco.md5
 	ECO_INPUT=$(FLOW_BUILD)/6_7_repair.odb $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/6_8_extract.log
-	ECO_INPUT=$(FLOW_BUILD)/6_7_repair.odb ECO_OUTPUT=$@ $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/6_8_eco.log
+	ECO_INPUT=$(FLOW_BUILD)/6_7_repair.odb ECO_OUTPUT=$(FLOW_BUILD)/6_8_swap.odb $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/6_8_eco.log
+	ECO_INPUT=$(FLOW_BUILD)/6_8_swap.odb ECO_OUTPUT=$@ $(OPENROAD) flow/eco_hold.tcl 2>&1 | tee $(LOGS)/6_9_hold.log
+	ECO_INPUT=$@ ECO_HOLD_CHECK=setup $(OPENROAD) flow/eco_hold.tcl 2>&1 | tee $(LOGS)/6_9_setup.log
 
 # Continuous integration: the sign-off's function checks beside the flow
 # through global placement, its early sign-off and its floorplan and scan
