@@ -1,5 +1,5 @@
-Clock slew at the clock tree stage (runs sl5 to sl12)
-=====================================================
+Clock slew at the clock tree stage and after routing (runs sl5 to sl12, ce1, ce2, n4)
+=====================================================================================
 
 Both SDC files hold the slew at every pin of the ``clk`` and ``pclk`` trees
 to 60 ps (``set_max_transition -clock_path 60``), and ``make
@@ -189,7 +189,7 @@ The last tree bound of n3 estimated before it read and still read at most
 was not reproduced outside the stage. It did not recur in sl11 and sl12,
 where the stage's reading and the fresh session's agree within 1 ps.
 
-The stage now estimates at the start of each leaf sizing round. Each trial
+In sl11 and sl12 (commit 417f837) the stage estimated at the start of each leaf sizing round. Each trial
 is read without wire, the present step last, and every trial is shifted by
 the wire's share that the present step shows. A halved leaf whose input is
 a delay buffer gets a delay buffer of its own next to the copy, and the
@@ -260,12 +260,87 @@ step removes a delay buffer from a leaf that arrives late, so the copy
 arrives 32 ps after the median. A pass that drops such a delay buffer after
 the halving was not run.
 
+The sl11 and sl12 stage was not kept. It was never routed, it spread the
+core arrivals from 62.1 to 75.7 ps, and the routed slew misses of run n3
+lay on wire that no estimate of the tree stage saw (below). Commit 32eecc2
+returns the clock tree stage to the one that run n3 built and routed.
+
+Routed slew and the route ECO (ce1, ce2, n4)
+--------------------------------------------
+
+Run n3's routed extraction failed the check at every corner (47 of 10,492
+clock pins over 60 ps at SS, worst 83.7 ps), although its tree met the
+54 ps bound on the estimate. A session on n3's final database at SS listed
+every clock net with a pin over 55 ps, with its driver's own slew and the
+metal of its wire. Two kinds of net were over:
+
+* Long nets whose wire sets the slew. The last level of the tree
+  (``clkbuf_3_*__f_clk``, BUFx16f or BUFx12, 8 to 15 leaf buffers) runs 150
+  to 210 um on M4 and M5: ``clknet_3_3__leaf_clk`` drives at 49.9 ps and
+  its farthest load reads 82.6 ps. One halved leaf,
+  ``clkleaf_28_clk_net_half`` (BUFx16f, 22.0 ps at its output), reaches a
+  far register (``store_enable``) over 131 um, 75 um of it on M2 and M3,
+  and reads 82.0 ps there.
+* Weak drivers. Two delay buffers (``clkdelay_67``, ``clkdelay_100``,
+  BUFx4) drive two clock gates each at 70 to 74 ps at their own output, and
+  a few leaf gates (ICGx2 to ICGx5) at 59 to 69 ps.
+
+Each route ECO pass now bounds the routed tree first (``flow/route_eco.tcl``,
+``doc/plan.rst``, Clocking): a net with a pin over 57 ps on extraction at SS
+has the half of its loads nearest its farthest load moved behind a new
+BUFx12f (``clkbuf_eco_N``) where the wire adds more than 15 ps, and else
+its driver sized up; a split net is held to 50 ps on its estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What ran
+     - Result
+   * - ce1
+     - a first form of the repair, never committed, in the first pass on
+       n3's ``6_4_swap``, one bound of 50 ps for every net
+     - 149 drivers sized up and 6 nets split; setup fell from -4.5 to -38.4
+       ps before the stage's repairs, because so many leaves moved; stopped
+   * - ce2
+     - as ce1 with 57 ps on extraction and 50 ps on a split net's estimate
+       (named t2 in commit 27203a8's message)
+     - 15 drivers sized up and 5 nets split, worst clock pin 85.2 to 57.0 ps
+       at SS; setup -22.6 ps after the edits and -11.6 ps after the
+       stage's repairs, hold +8.0 ps, all on estimates of the changed nets
+   * - n4
+     - run n3's clone and build pulled to commit 5a63ef6 (27203a8 for the
+       first pass): both route ECO passes, the swaps and the final stage
+       again, then ``make signoff``
+     - see below
+
+In run n4 the first pass made ce2's edits and routed 965 nets again (0
+violations after five iterations, 5,534 in the first). Its extraction
+(``6_5_reroute``) reads 2 of 10,502 clock pins over 60 ps at SS in the func
+mode, worst 62.9 ps at a delay buffer's load (``clkdelay_184``). The
+second pass sized that buffer and one leaf gate up and split nothing. On
+the final database ``make check-clock-slew`` passes at SS, TT and FF in
+both modes.
+
+The splits cost setup and skew. Setup on the first pass's extraction read
+-9.0 ps, and the threshold swaps brought it to +0.1 ps (SLVT 34.47%); the
+second pass, its extraction -7.8 ps and the last swaps end at +0.8 ps with
+the SLVT share at 34.94%, against the swaps' cap of 34.9% and the
+requirement's 35%. The two splits of leaf nets put registers a whole
+buffer later than their siblings: ``stage_valid[3]``, ``stage_valid[4]``
+and ``store_enable`` behind ``clkbuf_eco_0`` (397.6 ps at SS), and
+``g_sample[7].value[60]`` and ``u_feedback.multiple[1]`` behind
+``clkbuf_eco_4``, so the ``clk`` spread at SS is 105.3 ps against the 80
+ps target (``make check-layout``; TT 79.4 ps, FF 66.9 ps). A split of a
+leaf net should give the far loads a copy of the leaf driver, fed like
+the leaf, as the clock tree stage's halving does, rather than a buffer
+behind it. That change needs both route ECO passes again and was not run.
+
 Not checked
 -----------
 
-* Routed extraction. Every figure is on the placement estimate, and the 10%
-  margin rests on release 1.0's clock load slew spread, not on a routed
-  database of this tree.
+* Whether a copy of the leaf driver in place of ``clkbuf_eco_N`` keeps the
+  tree within 60 ps and the spread within 80 ps; it was not run.
 * Why n3's last tree bound read 55.7 ps on a net that reads 66.8 ps on its
   written database. A fresh ``make check-clock-slew`` with
   ``CLOCK_SLEW_PARASITICS=placement`` on ``6_1_cts`` stays the reading to
