@@ -35,12 +35,16 @@ The main branch fixes all three: the queue and sequencer changes of R30 and
 R31, with bench sequences in the `presets` run that fail on release 1.0's
 RTL, and a 229.2 um x 152.8 um die around the same core. It also carries
 the flow changes listed under Since release 1.0. Main is not signed off.
-Run n3, a clean clone of main with an empty build folder, was built to its
-final database (setup +3.0 ps at SS and hold +7.9 ps on the flow's
-extraction), but its routed clock tree fails the 60 ps slew limit at every
-corner, and the clock tree stage has changed since
-(`runs/disable_and_outline.rst`). The figures below are therefore release
-1.0's unless a row names run n3. You rebuild release 1.0 with `make signoff` at
+Run n5 (run n3's clean clone, rebuilt from the first route ECO pass on at
+commits 5a63ef6 and d3698d6) ran `make signoff`: every item passed except
+slack, which failed only on a stale pending row; `signoff run --only slack`
+then passed 42 of 42 items at commit b9d15da (setup +0.8 ps at SS, hold
++1.4 ps at FF). `make check-clock-slew` passes at every corner (worst
+56.9 ps at SS). `make check-layout` fails: the clk spread is 105.3 ps at
+SS against 80 ps, from the route ECO's splits of two leaf nets
+(`runs/clock_slew.rst`, signoff/pending). No full sign-off run of main
+has ended in SIGNOFF PASS. The figures below are release 1.0's unless a
+row names another run. You rebuild release 1.0 with `make signoff` at
 commit a752d95.
 
 The sign-off's `lock` item is not applicable in a clone without the locked
