@@ -97,7 +97,7 @@ load_ff = 4.0
 figure = "bench_symbols_per_lane_cycle"
 min = 0.99
 
-# outline fixed at RTL freeze: 227.988 um x 153.630 um die, from 52% utilization
+# outline fixed at RTL freeze: a 3:2 die of this area around the core sized from 52% utilization
 [[goal]]
 figure = "die_area_um2"
 min = 35020
