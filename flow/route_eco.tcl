@@ -105,8 +105,9 @@ global_route -start_incremental
 # the bound at SS is repaired by the first of these that applies:
 #   - where the wire adds more than 15 ps, or the driver is the strongest
 #     of its family, the half of its loads nearest the farthest one moves
-#     behind a new LVT clock buffer at their centre (clkbuf_eco_N), so that
-#     the long wire drives one pin;
+#     onto a copy of the driver at their centre (NAME_ecoN, fed like the
+#     driver), so that the long wire is halved and the moved loads keep
+#     their depth in the tree;
 #   - otherwise its driver steps up one drive in its own family and flavour
 #     (the extracted wire stays on the net), two where it is 10 ps over.
 # The bound is 57 ps on a net's extraction, which a resize keeps, and 50 ps
@@ -123,7 +124,6 @@ set clock_ladders {
   BUF {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
   ICG {ICGx1_ASAP7_75t_R ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
 }
-set clock_split_buffer BUFx12f_ASAP7_75t_L
 
 # Worst slew of a clock net's driver output and of its loads
 proc clock_net_slews {net driver} {
@@ -132,10 +132,15 @@ proc clock_net_slews {net driver} {
   return [list $driver_slew [expr {max($driver_slew, $load)}]]
 }
 
-# Move the half of a net's loads nearest its farthest load behind a new
-# buffer at their centre
+# Move the half of a net's loads nearest its farthest load onto a copy of
+# the net's driver, fed from the driver's own inputs and placed at their
+# centre. The copy keeps the far loads at their siblings' depth in the tree,
+# where a buffer behind the driver put them a whole stage later (run n5:
+# 397.6 ps at SS against a spread of 105.3 ps). The copy's input nets gain
+# a load, so they are judged on their estimate as well.
 proc split_far_loads {net driver index} {
-  global block dbu db clock_split_buffer
+  global block dbu
+  set inst [$driver getInst]
   lassign [$driver getAvgXY] found dx dy
   set sinks [net_sinks $net $dbu]
   set far [lindex [lsort -real -decreasing -index 0 [lmap sink $sinks {
@@ -147,20 +152,39 @@ proc split_far_loads {net driver index} {
   }]]
   set count [expr {([llength $sinks] + 1) / 2}]
   set group [lmap item [lrange $near_far 0 [expr {$count - 1}]] {lindex $item 1}]
-  set master [$db findMaster $clock_split_buffer]
-  set buffer [odb::dbInst_create $block $master "clkbuf_eco_$index"]
-  [$buffer findITerm A] connect $net
-  attach_group $block $buffer Y $group "clknet_eco_$index"
-  lassign [group_centre $group $dbu] x y
-  place_leaf $buffer [list [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]]
-  global estimated_clock_nets
-  foreach changed [list $net [[$buffer findITerm Y] getNet]] {
-    estimate_net $changed
-    dict set estimated_clock_nets [$changed getName] 1
+  set master [$inst getMaster]
+  set name "[$inst getName]_eco$index"
+  set copy [odb::dbInst_create $block $master $name]
+  # The driver stays, so the split net, which loses loads, has no changed
+  # cell: it is listed here to be estimated and routed again
+  global clock_split_nets
+  dict set clock_split_nets [$net getName] 1
+  set changed [list $net]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      lappend changed [$iterm getNet]
+    }
   }
-  return "[llength $group] of [llength $sinks] loads behind clkbuf_eco_$index"
+  if {[$inst getGroup] ne "NULL"} {
+    [$inst getGroup] addInst $copy
+  }
+  set out_pin [[$driver getMTerm] getName]
+  attach_group $block $copy $out_pin $group "[$net getName]_eco$index"
+  lassign [group_centre $group $dbu] x y
+  place_leaf $copy [list [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]]
+  global estimated_clock_nets
+  lappend changed [[$copy findITerm $out_pin] getNet]
+  foreach item $changed {
+    estimate_net $item
+    if {[$item getSigType] eq "CLOCK"} {
+      dict set estimated_clock_nets [$item getName] 1
+    }
+  }
+  return "[llength $group] of [llength $sinks] loads onto $name ([$master getName])"
 }
 
+set clock_split_nets [dict create]
 set clock_splits 0
 set clock_resized 0
 set clock_left {}
@@ -318,8 +342,8 @@ proc same_footprint {master other} {
 # The nets on cells that are new, moved or resized, and the count of those
 # cells
 proc changed_nets {} {
-  global block before
-  set nets [dict create]
+  global block before clock_split_nets
+  set nets $clock_split_nets
   set changed 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
