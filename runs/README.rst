@@ -423,6 +423,46 @@ without macros unless marked.
      - 14,445
      - 121,131
      - clean clone of main, disable fixes and 3:2 die, 8 threads (routing 10): placement +14.3 ps (116,601 cells); first pass with release 1.0's tree stage: tree -10.1 ps, global routing -126.9 ps (TNS -25.78 ns); second pass with the tree slew fix and setup repair at global routing: tree -12.6 ps, spread 62.1 ps, 1,927 hold buffers, global routing -96.4 ps (TNS -5.39 ns), 0 routing violations, 782,816 um, routed extraction -75.8 ps and hold -7.5 ps, then -4.5 ps after the swaps, +0.5 ps after the first route ECO pass and the row's figures after the second (0 violations each); SLVT 33.94%; the routed tree has 47 clock pins over 60 ps at SS, 6 at TT, 4 at FF (disable_and_outline.rst)
+   * - ce1
+     - 1
+     - first route ECO pass, stopped
+     - -38.4
+     -
+     -
+     -
+     -
+     -
+     - clock slew repair trial on run n3's ``6_4_swap``, one bound of 50 ps for every net, never committed: 149 drivers sized up and 6 nets split; setup read before the stage's own repairs; stopped (clock_slew.rst)
+   * - ce2
+     - 1
+     - first route ECO pass, before routing
+     - -11.6
+     -
+     - +8.0
+     -
+     -
+     -
+     - as ce1 with 57 ps on extraction and 50 ps on a split net's estimate: 15 drivers sized up and 5 nets split behind new buffers, worst clock pin 85.2 to 57.0 ps at SS; figures on estimates of the changed nets (clock_slew.rst)
+   * - n4
+     - 1
+     - final database, sign-off
+     - +0.8
+     -
+     - -0.78
+     -
+     -
+     -
+     - run n3's clone pulled to commit 5a63ef6 (27203a8 for the first pass, whose database was moved into place by hand), rebuilt from the first route ECO pass on: 5 splits and 15 resizes, 965 nets routed again, 0 violations; swaps -9.0 to +0.1 ps; second pass 2 resizes; final swaps -7.8 to +0.8 ps, SLVT 34.94%; ``make signoff`` SIGNOFF OPEN on port hold at FF (``smp_data[28]`` -0.78 ps, ``smp_first`` -0.16 ps) and the record (clock_slew.rst)
+   * - n5
+     - 1
+     - final database, sign-off
+     - +0.8
+     -
+     - +1.4
+     -
+     - 14,478
+     - 121,294
+     - run n4's build with the final stage run again at commit d3698d6 (hold swaps read as the sign-off reads the port constraints); ``make signoff``: every item passed but slack, which failed on a stale pending row, and ``signoff run --only slack`` at b9d15da passed 42 of 42; SLVT 34.9%; clock-pin slew within 56.9 ps at SS; clk spread 105.3 ps at SS, a miss of check-layout, from two leaf splits behind buffers (clock_slew.rst)
 
 Layout pictures
 ---------------

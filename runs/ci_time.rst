@@ -257,3 +257,8 @@ clock tree and global routing stages at 8 threads in another clone
 (one-minute load 7 to 10). They passed in 1,034 s (17 min 14 s) and 862 s
 (14 min 22 s). Global placement of ci11 read -124.1 ps, TNS -42.39 ns and
 116,369 cells, equal to run n3's at 8 threads.
+
+Runs ci12 and ci13 ran the same way at commits 5a63ef6 (the route ECO's
+clock slew repair) and b9d15da (run n5's sign-off record). They passed in
+1,221 s (20 min 21 s) and 767 s (12 min 47 s). What else ran on the machine
+beside them was not recorded, so both are upper bounds only.

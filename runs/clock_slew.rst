@@ -315,7 +315,12 @@ its driver sized up; a split net is held to 50 ps on its estimate.
      - see below
 
 In run n4 the first pass made ce2's edits and routed 965 nets again (0
-violations after five iterations, 5,534 in the first). Its extraction
+violations after five iterations, 5,534 in the first). That pass ran at
+commit 27203a8, whose repair overwrote the stage's output path with a slew
+value, so the stage wrote its database to a file named by that value. The
+file was moved to ``6_5_reroute.odb`` by hand and the stage's stamp written
+by hand with the inputs' md5 at commit 5a63ef6, whose script differs only
+in the renamed variable; neither step was made by the flow. Its extraction
 (``6_5_reroute``) reads 2 of 10,502 clock pins over 60 ps at SS in the func
 mode, worst 62.9 ps at a delay buffer's load (``clkdelay_184``). The
 second pass sized that buffer and one leaf gate up and split nothing. On
