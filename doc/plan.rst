@@ -440,10 +440,13 @@ and M5 and on a few leaves with one far register. Each route ECO pass
 (``flow/route_eco.tcl``) therefore bounds the routed tree first, on the
 extracted parasitics at SS, before its timing repairs. A clock net with a
 pin over 57 ps has the half of its loads nearest its farthest load moved
-behind a new clock buffer (``clkbuf_eco_N``, BUFx12f LVT) where the wire
-adds more than 15 ps or the driver is the strongest of its family, and
-otherwise has its driver sized up within its family and flavour. A split
-net is held to 50 ps on its estimate until the second pass reads it
+onto a copy of its driver (``NAME_ecoN``, same cell, fed from the driver's
+inputs, placed at the moved loads' centre) where the wire adds more than
+15 ps or the driver is the strongest of its family, and otherwise has its
+driver sized up within its family and flavour. The copy keeps the moved
+loads at their siblings' depth in the tree, which a buffer behind the
+driver would not. A split net, its copy's net and the copy's input nets
+are held to 50 ps on their estimate until the second pass reads them
 extracted. These edits move a few leaves' arrivals, which the same pass's
 setup and hold repairs then see.
 

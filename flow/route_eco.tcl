@@ -112,17 +112,35 @@ global_route -start_incremental
 #     (the extracted wire stays on the net), two where it is 10 ps over.
 # The bound is 57 ps on a net's extraction, which a resize keeps, and 50 ps
 # on a split net, which is judged on its placement estimate until it is
-# routed and extracted. Clock pins between 50 and 57 ps on extraction are
+# routed and extracted. A net that feeds clock buffers, above the leaves,
+# is held on its extraction to the 60 ps limit itself: an edit there moves
+# the arrivals of every register beneath it, and in run n6 the second
+# pass's splits of two such nets at 57.0 and 59.0 ps spread the clk
+# arrivals from 60.6 to 75.3 ps at SS and took setup from 0.0 to -18.8 ps,
+# which neither that pass's repair nor the threshold swaps won back (-9.5
+# ps). Clock pins between 50 and 57 ps on extraction are
 # left alone: sizing up each of run n3's 149 such drivers in a trial moved
 # the clock arrivals enough to take setup from -4.5 to -38.4 ps. The
 # second pass of this stage judges the first pass's repairs extracted.
 source flow/clock_leaves.tcl
 set clock_slew_bound 57.0
 set clock_estimate_bound 50.0
+set clock_tree_bound 60.0
 set estimated_clock_nets [dict create]
 set clock_ladders {
   BUF {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
   ICG {ICGx1_ASAP7_75t_R ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
+}
+
+# Whether a clock net feeds a clock buffer: a net of the tree above the
+# leaves, whose edits move the arrivals of every register beneath it
+proc drives_clock_buffer {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # Worst slew of a clock net's driver output and of its loads
@@ -207,7 +225,13 @@ for {set round 1} {$round <= 4} {incr round} {
     lassign [clock_net_slews $net $driver] driver_slew slew
     set worst [expr {max($worst, $slew)}]
     set name [$net getName]
-    set bound [expr {[dict exists $estimated_clock_nets $name] ? $clock_estimate_bound : $clock_slew_bound}]
+    if {[dict exists $estimated_clock_nets $name]} {
+      set bound $clock_estimate_bound
+    } elseif {[drives_clock_buffer $net]} {
+      set bound $clock_tree_bound
+    } else {
+      set bound $clock_slew_bound
+    }
     if {$slew <= $bound} {
       continue
     }
