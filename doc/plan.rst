@@ -447,8 +447,10 @@ driver sized up within its family and flavour. The copy keeps the moved
 loads at their siblings' depth in the tree, which a buffer behind the
 driver would not. A split net, its copy's net and the copy's input nets
 are held to 50 ps on their estimate until the second pass reads them
-extracted. These edits move a few leaves' arrivals, which the same pass's
-setup and hold repairs then see.
+extracted. A net that feeds clock buffers, above the leaves, is held to
+the 60 ps limit itself on its extraction, since an edit there moves the
+arrivals of every register beneath it. These edits move a few leaves'
+arrivals, which the same pass's setup and hold repairs then see.
 
 Hold is repaired to 8 ps above the 8 ps hold uncertainty at the clock tree
 stage, at global routing and in the route ECO on the extracted parasitics. A

@@ -285,11 +285,12 @@ metal of its wire. Two kinds of net were over:
   BUFx4) drive two clock gates each at 70 to 74 ps at their own output, and
   a few leaf gates (ICGx2 to ICGx5) at 59 to 69 ps.
 
-Each route ECO pass now bounds the routed tree first (``flow/route_eco.tcl``,
-``doc/plan.rst``, Clocking): a net with a pin over 57 ps on extraction at SS
-has the half of its loads nearest its farthest load moved behind a new
-BUFx12f (``clkbuf_eco_N``) where the wire adds more than 15 ps, and else
-its driver sized up; a split net is held to 50 ps on its estimate.
+Each route ECO pass bounds the routed tree first (``flow/route_eco.tcl``,
+``doc/plan.rst``, Clocking). In runs ce2, n4 and n5 (commits 27203a8 to
+d3698d6) a net with a pin over 57 ps on extraction at SS had the half of
+its loads nearest its farthest load moved behind a new BUFx12f
+(``clkbuf_eco_N``) where the wire adds more than 15 ps, and else its
+driver sized up; a split net was held to 50 ps on its estimate.
 
 .. list-table::
    :header-rows: 1
@@ -339,13 +340,55 @@ and ``store_enable`` behind ``clkbuf_eco_0`` (397.6 ps at SS), and
 ps target (``make check-layout``; TT 79.4 ps, FF 66.9 ps). A split of a
 leaf net should give the far loads a copy of the leaf driver, fed like
 the leaf, as the clock tree stage's halving does, rather than a buffer
-behind it. That change needs both route ECO passes again and was not run.
+behind it.
+
+Copies of the driver (n6, n7)
+-----------------------------
+
+From commit e9078c3 a split moves the far half onto a copy of the net's
+driver (``NAME_ecoN``: same cell, the driver's inputs, placed at the moved
+loads' centre). The split net, which keeps its driver and so has no
+changed cell, is listed to be routed again, and the copy's input nets are
+judged on their estimate like the two halves.
+
+Run n6 rebuilt run n3's clone from the first route ECO pass on at that
+commit. The first pass made five copies (the leaf ``clkleaf_28_clk_half``,
+three nets of the tree's last level, ``clkbuf_3_3``, ``3_4`` and ``3_6``,
+and one leaf gate) and 17 resizes, worst clock pin 85.2 to 57.0 ps at SS,
+and routed 643 nets again with 0 violations. After the swaps the
+extraction read setup 0.0 ps and hold +0.4 ps (SLVT 33.95%), and the clk
+arrivals spread over 60.6 ps at SS (``scripts/check_skew.tcl`` on
+``6_6_swap``; run n5 105.3 ps). The copies cured the late registers.
+
+The second pass then split two nets of the tree above the leaves, which
+were within the 60 ps limit (``clknet_3_7__leaf_clk`` 57.0 ps and
+``clknet_2_1_0_clk`` 59.0 ps), and sized one delay buffer up (62.8 ps).
+Each copy lightens both halves of a net that feeds eight or more leaf
+buffers, so whole subtrees came earlier than their neighbours: the spread
+rose to 75.3 ps, and the worst setup path (``u_fir.digits[75]`` to
+``u_fir.partial[47]``) was launched at 346.6 ps and captured at 255.1 ps
+behind the new ``clkbuf_3_7__f_clk_eco0``. Setup read -8.7 ps on the
+pass's estimate after its repair, -18.8 ps on its extraction, and -9.5 ps
+after the last swaps, with the path's cells already SLVT; the final stage
+failed on its setup check. From commit df6ac07 a net that feeds clock
+buffers is held to the 60 ps limit on its extraction, and leaf nets keep
+57 ps. None of the first pass's edits changes under this rule, since the
+three tree nets that it split read over 60 ps.
+
+Run n7 rebuilt the same clone from the first route ECO pass on at commit
+df6ac07. The first pass made n6's edits and read n6's figures (setup 0.0
+ps and hold +0.4 ps after the swaps). The second pass sized two delay
+buffers up (``clkdelay_184`` at 62.8 ps, ``clkdelay_240`` at 60.3 ps) and
+split nothing; the tree nets at 57.0 and 59.0 ps stayed as they were. It
+read -0.9 ps after the edits and +1.8 ps after its repair, and routed 327
+nets again (0 violations after six iterations). On its extraction the
+final stage's threshold swaps started at +0.9 ps with nothing to do
+(SLVT 33.96%), and the final hold swaps found hold at +7.3 ps at FF and
+made none.
 
 Not checked
 -----------
 
-* Whether a copy of the leaf driver in place of ``clkbuf_eco_N`` keeps the
-  tree within 60 ps and the spread within 80 ps; it was not run.
 * Why n3's last tree bound read 55.7 ps on a net that reads 66.8 ps on its
   written database. A fresh ``make check-clock-slew`` with
   ``CLOCK_SLEW_PARASITICS=placement`` on ``6_1_cts`` stays the reading to
