@@ -463,13 +463,33 @@ without macros unless marked.
      - 14,478
      - 121,294
      - run n4's build with the final stage run again at commit d3698d6 (hold swaps read as the sign-off reads the port constraints); ``make signoff``: every item passed but slack, which failed on a stale pending row, and ``signoff run --only slack`` at b9d15da passed 42 of 42; SLVT 34.9%; clock-pin slew within 56.9 ps at SS; clk spread 105.3 ps at SS, a miss of check-layout, from two leaf splits behind buffers (clock_slew.rst)
+   * - n6
+     - 1
+     - final stage, failed its setup check
+     - -9.5
+     -
+     - +7.3
+     -
+     -
+     -
+     - run n3's clone at commit e9078c3, rebuilt from the first route ECO pass on: leaf and tree splits onto copies of the driver; first pass 5 copies and 17 resizes, 643 nets routed again, 0 violations, then setup 0.0 ps and clk spread 60.6 ps at SS after the swaps; the second pass split two tree nets at 57.0 and 59.0 ps, spread 75.3 ps, setup -18.8 ps extracted and -9.5 ps after the last swaps (clock_slew.rst)
+   * - n7
+     - 1
+     - final database, GDS, sign-off
+     - +0.9
+     -
+     - +7.3
+     -
+     - 14,468
+     - 121,224
+     - the same clone at commit df6ac07 (nets that feed clock buffers held to 60 ps), rebuilt from the first route ECO pass on: first pass as in n6; second pass 2 resizes, 327 nets routed again, 0 violations; SLVT 33.96%; ``make signoff``: SIGNOFF FAIL, 27 passed, electrical failed (12 pins of one net at 320.6 to 326.9 ps against 320 ps at FF); every own check passes: clk spread 58.8 ps at SS, clock-pin slew 58.9 ps at SS; setup +0.9 ps at SS and hold +7.3 ps at FF in the sign-off (clock_slew.rst, signoff_n7.txt)
 
 Layout pictures
 ---------------
 
-``layout.png`` shows run n2's final database by design unit. It is written by
+``layout.png`` shows run n7's final database by design unit. It is written by
 ``make picture`` (``scripts/placement_dump.tcl`` and
-``scripts/unit_picture.py``) from ``6_final.odb`` of run n2, in about 35 s.
+``scripts/unit_picture.py``) from ``6_final.odb`` of run n7, in about 35 s.
 Registers keep their RTL hierarchy after flat synthesis, so each register takes
 the unit of its instance path and each macro that of its wrapper. The gates
 (``_123456_``) and the buffers of timing repair (``place*``, ``rebuffer*``,
@@ -491,42 +511,42 @@ as thin lines down their middles (VDD magenta, VSS black).
      - Cells
      - Registers under
    * - FIR
-     - 27,651
+     - 24,257
      - ``u_datapath.u_fir``
    * - Derotator
-     - 13,342
+     - 12,460
      - ``u_datapath.u_derotator``
    * - Slicer and DFE
-     - 34,501
+     - 32,924
      - ``u_feedback``, ``u_error``, ``u_error_monitor``
    * - LMS and phase updates
-     - 24,904
+     - 25,992
      - ``u_fir_update``, ``u_rotate_back``, ``g_sample``, ``fir_held``, ``g_angle``
    * - Context banks
-     - 10,964
+     - 11,112
      - ``u_datapath.u_banks``
    * - Buffers and sequencer
-     - 5,860
+     - 6,291
      - ``u_input``, ``u_output``, ``u_sequencer``, the macro wrappers, the
        datapath's stage tags
    * - APB and registers
-     - 2,730
+     - 2,625
      - ``u_apb_bridge``, ``u_core_regs``, the reset synchronizers
    * - Transmit bus
-     - 2,097
+     - 2,094
      - ``u_tx_stage``
    * - Clock tree and gates
-     - 1,085
+     - 1,108
      - ``clkbuf*``, ``clkleaf*``, ``clkdelay*`` and every ICG, by name
    * - Hold buffers
-     - 3,284
+     - 2,315
      - ``hold*``, by name
    * - Not reached by the walk
-     - 44
+     - 46
      - cells on nets of more than 64 pins only
 
-The 126,462 cells are those of the run table. The fill and tap cells
-(163,105) are grey, and the macro halos and channels without rows are white.
+The 121,224 cells are those of run n7's final database. The fill and tap
+cells (159,852) are grey, and the macro halos and channels without rows are white.
 
 .. image:: layout.png
    :width: 700

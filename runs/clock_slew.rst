@@ -386,6 +386,14 @@ final stage's threshold swaps started at +0.9 ps with nothing to do
 (SLVT 33.96%), and the final hold swaps found hold at +7.3 ps at FF and
 made none.
 
+``make signoff`` on run n7's final database passed every own check:
+the ``clk`` spread is 58.8 ps at SS, 45.5 ps at TT and 39.0 ps at FF over
+8,078 sinks (``make check-layout``), and ``make check-clock-slew`` reads
+58.9 ps at SS, 52.7 ps at TT and 51.2 ps at FF at worst, in both modes.
+The sign-off passed slack (setup +0.9 ps at SS, hold +7.3 ps at FF) and
+clocks (46.9 ps at TT) and failed electrical on one data net at FF
+(signoff/pending).
+
 Not checked
 -----------
 

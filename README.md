@@ -35,56 +35,59 @@ The main branch fixes all three: the queue and sequencer changes of R30 and
 R31, with bench sequences in the `presets` run that fail on release 1.0's
 RTL, and a 229.2 um x 152.8 um die around the same core. It also carries
 the flow changes listed under Since release 1.0. Main is not signed off.
-Run n5 (run n3's clean clone, rebuilt from the first route ECO pass on at
-commits 5a63ef6 and d3698d6) ran `make signoff`: every item passed except
-slack, which failed only on a stale pending row; `signoff run --only slack`
-then passed 42 of 42 items at commit b9d15da (setup +0.8 ps at SS, hold
-+1.4 ps at FF). `make check-clock-slew` passes at every corner (worst
-56.9 ps at SS). `make check-layout` fails: the clk spread is 105.3 ps at
-SS against 80 ps, from the route ECO's splits of two leaf nets
-(`runs/clock_slew.rst`, signoff/pending). No full sign-off run of main
-has ended in SIGNOFF PASS. The figures below are release 1.0's unless a
-row names another run. You rebuild release 1.0 with `make signoff` at
-commit a752d95.
+Run n7 (run n3's clean clone, rebuilt from the first route ECO pass on at
+commit df6ac07) ran `make signoff` and ended `SIGNOFF FAIL bichir_dfe (not
+signed off): 27 passed; failed: electrical`. Twelve load pins of one data
+net read 320.6 to 326.9 ps of slew at FF against the 320 ps limit
+(signoff/pending); SS and TT pass. Every other item passed, slack among
+them (setup +0.9 ps at SS, hold +7.3 ps at FF), and every own check
+passed, the clk spread (58.8 ps at SS) and the clock-pin slew (58.9 ps at
+SS) among them (`runs/signoff_n7.txt`, `runs/clock_slew.rst`). No full
+sign-off run of main has
+ended in SIGNOFF PASS. The figures below are run n7's unless a row names
+another run. You rebuild release 1.0 with `make signoff` at commit
+a752d95.
 
 The sign-off's `lock` item is not applicable in a clone without the locked
 limits beside it. It is compared, and passes, in the project's own checkout
-and in run rel1. Run rel1's figures are in the table below, and the way
-there from run m2
+and in run rel1. Run rel1's figures are in `runs/signoff_rel1.txt`, and
+the way there from run m2
 (`SIGNOFF OPEN`, -42.2 ps at SS and 198 ps of clock skew) is in
 `runs/rtl_path_fixes.rst`, `runs/rc_correlation.rst` and
 `runs/clock_tree.rst`.
 
 ![Layout of the final database by design unit](runs/layout.png)
 
-*Run n2's final database, which run rel1 rebuilt byte for byte (`make picture`): standard cells coloured by the design unit of the registers they connect to, the four SRAMs by role, M8 and M9 straps as thin lines, bumps as discs.*
+*Run n7's final database (`make picture`): standard cells coloured by the design unit of the registers they connect to, the four SRAMs by role, M8 and M9 straps as thin lines, bumps as discs.*
 
 ## Targets
 
-Figures are those of run rel1 (release 1.0, commit a752d95) unless another
-run is named; run n2's sign-off gave the same figures.
+Figures are those of run n7 (main, commit df6ac07 from the first route ECO
+pass on, signed off in the same clone) unless another run is named. Release
+1.0's figures are those of run rel1 in `runs/signoff_rel1.txt`.
 "Sign-off" is the `signoff` command, and the own checks are the make
 targets named.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.0 GHz, setup slack >= 0 | +2.6 ps WNS at SS, 0 failing endpoints (+242.4 ps at TT, +294.0 ps at FF), functional mode | sign-off |
-| Hold | 8 ps uncertainty, slack >= 0 | +14.1 ps at SS, +11.6 ps at TT, +4.2 ps at FF, in both modes | sign-off |
-| Decision loop | 700 ps at SS | 540.6 ps register to register (look-ahead form), propagated clocks, slack 307.1 ps | `make check-layout` |
-| APB clock | 200 MHz, 150 ps uncertainty | +1,990.9 ps worst `pclk` setup slack at SS; +206.8 ps on the `pclk` to `clk` register paths under their 1 ns maximum delay | sign-off |
-| Scan shift | 100 MHz | +4,892.8 ps setup at SS and +4.2 ps hold at FF in the shift mode | sign-off |
-| Port delays | samples 400 ps, soft outputs 450 ps, transmit bus 550 ps, APB 2.0 ns | every port path meets in both modes at every corner; port registers of `clk` within 14.8 ps of the mean at SS (limit 50 ps) | sign-off |
+| Core clock, SS 0.63 V 100 C | 1.0 GHz, setup slack >= 0 | +0.9 ps WNS at SS (+225.3 ps at TT, +284.0 ps at FF), functional mode | sign-off |
+| Hold | 8 ps uncertainty, slack >= 0 | +24.3 ps at SS, +14.7 ps at TT, +7.3 ps at FF, in both modes | sign-off |
+| Decision loop | 700 ps at SS | 504.8 ps register to register (look-ahead form), propagated clocks, slack 346.6 ps | `make check-layout` |
+| APB clock | 200 MHz, 150 ps uncertainty | every `pclk` path and the `pclk` to `clk` register paths under their 1 ns maximum delay meet at every corner; their own slack was not read out for run n7 (run rel1: +1,990.9 ps and +206.8 ps) | sign-off |
+| Scan shift | 100 MHz | +4,888.0 ps setup at SS and +7.3 ps hold at FF in the shift mode | sign-off |
+| Port delays | samples 400 ps, soft outputs 450 ps, transmit bus 550 ps, APB 2.0 ns | every port path meets in both modes at every corner; port registers of `clk` within 20.6 ps of the mean at SS (limit 50 ps) | sign-off |
 | Throughput | 0.99 symbols per lane cycle or more | 1.0000 (bench `+test=workload`) | sign-off |
-| Full scan | 16 chains balanced within one flop | 16 chains of 517 or 518 flip-flops, one lockup latch; `make scan-sim` shifts all 16 on the final netlist. Main: 16 chains of 517 (run n3's scan stage) | `make scan-sim` |
-| Clock gating | throughout | 663 clock gate cells in the final netlist, the RTL's gates copied beside their registers; equivalence with the RTL passes | sign-off |
-| Outline | 3:2, west to east, 52% utilization at freeze | release 1.0: 227.988 x 153.630 um die, ratio 1.484, a miss; the 223.884 x 149.310 um core 48.7% full on run rel1's final database. Main: 229.2 x 152.8 um die (ratio 1.5000, 35,021.76 um2) around the same core, floorplan check passes (run n3) | `make check-floorplan`, sign-off (`goals`), `make check-layout` |
-| Pin edges, layers | samples north, soft south, txi and APB west, txo east; signals M1 to M7, M8 and M9 power only | floorplan check passes; signals routed on M2 to M7, 0 violations, 0 opens, 0 shorts, 763,228 um of wire | `make check-floorplan`, sign-off |
-| SLVT share | at most 35% of cells | 32.8% (41,502 of 126,462) | `make check-layout` |
-| Static IR drop | 3% of 0.7 V per rail at 1.25 times virus power (21 mV) | 9.36 mV (1.34%) at 1.0 times against the sign-off's 2.4%; own maps at 1.25 times: virus VDD 11.67 mV, VSS 11.68 mV, workload VDD 11.25 mV, VSS 9.53 mV; grid unchanged from the floorplan | sign-off, `make ir-maps`, `make check-layout` |
-| Clock skew | 80 ps in the core domain | 49.3 ps at SS, 40.0 ps at TT, 36.8 ps at FF over all 8,088 `clk` sinks; clock-pin slew 58.9 ps at TT against 60 | `make check-layout`, sign-off |
-| Virus against workload | virus power above workload power | 34.02 mW against 27.39 mW of cell switching power; 81.9 mW for the virus in the sign-off, SRAMs at 3 mW each | `make power-compare`, sign-off |
-| Coverage, mutants | 90% of lines and branches | 100% of lines (1,124) and branches (462); mutants 28 of 30 and 19 of 20 in control logic, survivors 11 and 19 (no output changes) and 110 | sign-off |
-| DRC, LVS | clean | 0 DRC violations in 74 sampled windows of 368, and in two more draws of 74 on run n2's equal GDS (`--only drc --seed 2` and `--seed 3`, which may overlap); LVS connectivity trace passes (0 opens, 0 shorts) | sign-off |
+| Full scan | 16 chains balanced within one flop | 16 chains of 517 flip-flops; `make scan-sim` shifts all 16 on the final netlist | `make scan-sim` |
+| Clock gating | throughout | the RTL's clock gates copied beside their registers; equivalence with the RTL passes; the gate count was not read out for run n7 (run rel1: 663) | sign-off |
+| Outline | 3:2, west to east, 52% utilization at freeze | 229.2 x 152.8 um die (ratio 1.5000, 35,021.76 um2) around the 223.884 x 149.310 um core, 47.1% full; release 1.0's die was 227.988 x 153.630 um (ratio 1.484, a miss) | `make check-floorplan`, sign-off (`goals`), `make check-layout` |
+| Pin edges, layers | samples north, soft south, txi and APB west, txo east; signals M1 to M7, M8 and M9 power only | floorplan check passes; signals routed on M2 to M7, 0 violations, 0 opens, 0 shorts, 782,839 um of wire | `make check-floorplan`, sign-off |
+| Electrical | Liberty's and the SDC's slew and capacitance limits | **miss**: 12 pins of one net over the 320 ps data slew limit at FF (worst 326.9 ps); SS, TT and every capacitance pass | sign-off (signoff/pending) |
+| SLVT share | at most 35% of cells | 34.0% (41,171 of 121,224) | `make check-layout` |
+| Static IR drop | 3% of 0.7 V per rail at 1.25 times virus power (21 mV) | VDD 8.40 mV (1.20%) and VSS 9.65 mV (1.38%) at 1.0 times against the sign-off's 2.4%; own maps at 1.25 times: virus VDD 10.49 mV, VSS 12.06 mV, workload VDD 10.06 mV, VSS 10.02 mV; grid unchanged from the floorplan | sign-off, `make ir-maps`, `make check-layout` |
+| Clock skew | 80 ps in the core domain | 58.8 ps at SS, 45.5 ps at TT, 39.0 ps at FF over all 8,078 `clk` sinks; clock-pin slew 58.9 ps at SS, 52.7 ps at TT, 51.2 ps at FF against 60 | `make check-layout`, `make check-clock-slew`, sign-off |
+| Virus against workload | virus power above workload power | 32.88 mW against 26.51 mW of cell switching power; 80.75 mW for the virus in the sign-off, SRAMs at 3 mW each | `make power-compare`, sign-off |
+| Coverage, mutants | 90% of lines and branches | 100% of lines (1,140) and branches (463); mutants 28 of 30 and 17 of 20 in control logic, survivors 11 and 19 (no output changes), 92, 96 and 97 | sign-off |
+| DRC, LVS | clean | 0 DRC violations in 74 sampled windows of 368; LVS connectivity trace passes (0 opens, 0 shorts) | sign-off |
 
 Runs c1 and g1 came from commit 58b39c4, r2 from 7b4e2a6, e1 from b816082,
 and k1 and e2 from the revision that adds `flow/route_eco.tcl`. Run m1's
@@ -97,7 +100,10 @@ on at 236848f (no input of the earlier stages changed between the two).
 Run n2 is another clean clone with an empty build folder at commit 891ba26,
 and its sign-off ran in that clone at commit 9cab3b4. Run rel1 is a clean
 clone of release commit a752d95 with an empty build folder, built and signed
-off by one `make signoff`.
+off by one `make signoff`. Run n3 is a clean clone of main with an empty
+build folder (its row in `runs/README.rst` names its passes); runs n4 to n7
+rebuilt its build from the first route ECO pass on at the commits that
+their rows name, and run n7 signed off in it.
 Runs are listed in `runs/README.rst`, and the first full pass is recorded in
 `runs/first_full_pass.rst`. Figures that rest on the SRAMs' typical-only
 Liberty are estimates.
@@ -241,14 +247,16 @@ it signed off yet:
   modes on the stage's extraction. On run rel1's final database it fails:
   280 of 10,466 clock pins over 60 ps at SS (worst 84.7 ps), 19 at TT (69.0
   ps) and 2 at FF (62.3 ps). The clock tree stage now builds the tree to a
-  54 ps bound at SS on the estimate at every clock pin (`doc/plan.rst`,
-  Clocking, and `runs/clock_slew.rst`). Run n3's tree did not meet it as a
-  fresh session reads it (6 pins over 60 ps at SS, worst 66.8 ps), and its
-  routed extraction fails the check at every corner: 47 of 10,492 clock pins
-  over 60 ps at SS (worst 83.7 ps, at a tree net), 6 at TT (78.1 ps) and 4
-  at FF (76.7 ps). The later tree stage of runs sl11 and sl12 passes the
-  fresh check at SS (54.7 ps worst) on run n3's placement, with a spread of
-  75.7 ps, and has not been routed.
+  54 ps bound at SS on the estimate at every clock pin, and each route ECO
+  pass bounds the routed tree on its extraction at SS: the far half of a
+  net's loads moves onto a copy of its driver where the wire dominates,
+  and otherwise the driver is sized up (57 ps on leaf nets, 60 ps on nets
+  that feed clock buffers; `doc/plan.rst`, Clocking, and
+  `runs/clock_slew.rst`). On run n7's final database the check passes at
+  every corner (worst 58.9 ps at SS) and the clk spread is 58.8 ps at SS.
+- The final stage ends with hold swaps at FF read as the sign-off reads the
+  port constraints, one corner with the parasitics read before the SDC,
+  and fails on a setup miss at SS (`flow/eco_hold.tcl`).
 - Global routing repairs setup in two passes before its hold repair (run n3:
   -105.2 ps before, -96.4 ps once the changed nets were routed again, TNS
   -5.39 ns against -25.78 ns without it).
@@ -285,14 +293,21 @@ flow, and their branches were not kept.
   tree from 2,677 to 1,424, those ending at scan inputs from 1,287 to 95
   chains, and those of global routing from 267 to 77, with 738 buffers on
   hops over 10 um; setup read -1.0 ps after the tree (release -4.6) and
-  -63.0 ps at global routing (release -57.6). It has not been routed yet.
-  Release 1.0 was built without it, and it is the default since.
-- The clock-pin slew of release 1.0 is 58.9 ps at TT against the sign-off's
-  60 ps, and `make check-clock-slew` finds 280 clock pins over 60 ps at SS
-  on its final database (worst 84.7 ps). Main's SDC limits it at every
-  corner. Run n3's routed tree fails it at every corner (47 pins at SS,
-  worst 83.7 ps, 6 at TT and 4 at FF), and the tree stage that changed after
-  it has not been routed.
+  -63.0 ps at global routing (release -57.6). Release 1.0 was built
+  without it; run n3, built with it, inserted 1,927 hold buffers after the
+  clock tree, and its later counts were not broken down by cause.
+- Electrical: on run n7's final database twelve load pins of net37953
+  (a BUFx10 SLVT driving 54 loads of one FIR Booth digit) read 320.6 to
+  326.9 ps of slew at FF against 320 ps in the sign-off. The route ECO
+  splits nets over the limit as its two-corner session reads them, before
+  the final threshold swaps raise the loads' capacitance, and run n5 read
+  315.1 ps on the same pin. A margin on that split, or a slew check in the
+  final stage's one-corner FF session, needs the second route ECO pass
+  again and was not run.
+- `flow/eco.tcl` and `flow/route_eco.tcl` read the SDC before the
+  extracted parasitics and with two corners loaded, so their port
+  reference register can differ from the sign-off's (`flow/eco_hold.tcl`
+  reads them the sign-off's way at the end).
 - Release 1.0's placement estimate read the worst 100 setup endpoints 18 ps
   better than extracted and the mean clock arrival 22.2 ps late (the 326 ps
   median after the tree stage and the 265.5 ps mean of the final database
