@@ -262,3 +262,7 @@ Runs ci12 and ci13 ran the same way at commits 5a63ef6 (the route ECO's
 clock slew repair) and b9d15da (run n5's sign-off record). They passed in
 1,221 s (20 min 21 s) and 767 s (12 min 47 s). What else ran on the machine
 beside them was not recorded, so both are upper bounds only.
+
+Run ci14 ran the same way at commit 2c49fd5 (the route ECO's copies of the
+driver and run n7's records) with no flow run beside it, and passed in
+986 s (16 min 26 s).
