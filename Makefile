@@ -138,28 +138,28 @@ $(FLOW_BUILD)/6_3_route.odb: $(STAMPS)/route.md5
 # the repair ECO (flow/route_eco.tcl), which repairs slew and hold on the
 # extracted parasitics and routes its changes. The second pass repairs what
 # the first pass's estimates of its own changes missed.
-$(STAMPS)/swap.md5: $(FLOW_BUILD)/6_3_route.odb flow/extract.tcl flow/eco.tcl flow/test_controls.tcl $(STAGE_SCRIPTS) FORCE
-	$(call update_stamp,$(FLOW_BUILD)/6_3_route.odb flow/extract.tcl flow/eco.tcl flow/test_controls.tcl $(STAGE_SCRIPTS))
+$(STAMPS)/swap.md5: $(FLOW_BUILD)/6_3_route.odb flow/extract.tcl flow/eco.tcl flow/parasitics.tcl flow/test_controls.tcl $(STAGE_SCRIPTS) FORCE
+	$(call update_stamp,$(FLOW_BUILD)/6_3_route.odb flow/extract.tcl flow/eco.tcl flow/parasitics.tcl flow/test_controls.tcl $(STAGE_SCRIPTS))
 
 $(FLOW_BUILD)/6_4_swap.odb: $(STAMPS)/swap.md5
 	ECO_INPUT=$(FLOW_BUILD)/6_3_route.odb $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/6_4_extract.log
 	ECO_INPUT=$(FLOW_BUILD)/6_3_route.odb ECO_OUTPUT=$@ $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/6_4_swap.log
 
-$(STAMPS)/reroute.md5: $(FLOW_BUILD)/6_4_swap.odb flow/route_eco.tcl flow/clock_leaves.tcl flow/test_controls.tcl $(STAGE_SCRIPTS) FORCE
-	$(call update_stamp,$(FLOW_BUILD)/6_4_swap.odb flow/route_eco.tcl flow/clock_leaves.tcl flow/test_controls.tcl $(STAGE_SCRIPTS))
+$(STAMPS)/reroute.md5: $(FLOW_BUILD)/6_4_swap.odb flow/route_eco.tcl flow/clock_leaves.tcl flow/parasitics.tcl flow/test_controls.tcl $(STAGE_SCRIPTS) FORCE
+	$(call update_stamp,$(FLOW_BUILD)/6_4_swap.odb flow/route_eco.tcl flow/clock_leaves.tcl flow/parasitics.tcl flow/test_controls.tcl $(STAGE_SCRIPTS))
 
 $(FLOW_BUILD)/6_5_reroute.odb: $(STAMPS)/reroute.md5
 	ROUTE_ECO_INPUT=$(FLOW_BUILD)/6_4_swap.odb ROUTE_ECO_OUTPUT=$@ $(ROUTE_OPENROAD) flow/route_eco.tcl 2>&1 | tee $(LOGS)/6_5_reroute.log
 
-$(STAMPS)/swap2.md5: $(FLOW_BUILD)/6_5_reroute.odb flow/extract.tcl flow/eco.tcl flow/test_controls.tcl $(STAGE_SCRIPTS) FORCE
-	$(call update_stamp,$(FLOW_BUILD)/6_5_reroute.odb flow/extract.tcl flow/eco.tcl flow/test_controls.tcl $(STAGE_SCRIPTS))
+$(STAMPS)/swap2.md5: $(FLOW_BUILD)/6_5_reroute.odb flow/extract.tcl flow/eco.tcl flow/parasitics.tcl flow/test_controls.tcl $(STAGE_SCRIPTS) FORCE
+	$(call update_stamp,$(FLOW_BUILD)/6_5_reroute.odb flow/extract.tcl flow/eco.tcl flow/parasitics.tcl flow/test_controls.tcl $(STAGE_SCRIPTS))
 
 $(FLOW_BUILD)/6_6_swap.odb: $(STAMPS)/swap2.md5
 	ECO_INPUT=$(FLOW_BUILD)/6_5_reroute.odb $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/6_6_extract.log
 	ECO_INPUT=$(FLOW_BUILD)/6_5_reroute.odb ECO_OUTPUT=$@ $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/6_6_swap.log
 
-$(STAMPS)/repair.md5: $(FLOW_BUILD)/6_6_swap.odb flow/route_eco.tcl flow/clock_leaves.tcl flow/test_controls.tcl $(STAGE_SCRIPTS) FORCE
-	$(call update_stamp,$(FLOW_BUILD)/6_6_swap.odb flow/route_eco.tcl flow/clock_leaves.tcl flow/test_controls.tcl $(STAGE_SCRIPTS))
+$(STAMPS)/repair.md5: $(FLOW_BUILD)/6_6_swap.odb flow/route_eco.tcl flow/clock_leaves.tcl flow/parasitics.tcl flow/test_controls.tcl $(STAGE_SCRIPTS) FORCE
+	$(call update_stamp,$(FLOW_BUILD)/6_6_swap.odb flow/route_eco.tcl flow/clock_leaves.tcl flow/parasitics.tcl flow/test_controls.tcl $(STAGE_SCRIPTS))
 
 $(FLOW_BUILD)/6_7_repair.odb: $(STAMPS)/repair.md5
 	ROUTE_ECO_INPUT=$(FLOW_BUILD)/6_6_swap.odb ROUTE_ECO_OUTPUT=$@ $(ROUTE_OPENROAD) flow/route_eco.tcl 2>&1 | tee $(LOGS)/6_7_repair.log
@@ -167,8 +167,8 @@ $(FLOW_BUILD)/6_7_repair.odb: $(STAMPS)/repair.md5
 # The final stage ends with hold swaps at FF read as the sign-off reads the
 # port constraints, one corner with the parasitics first, and a setup check
 # at SS read the same way (flow/eco_hold.tcl)
-$(STAMPS)/eco.md5: $(FLOW_BUILD)/6_7_repair.odb flow/extract.tcl flow/eco.tcl flow/eco_hold.tcl flow/test_controls.tcl $(STAGE_SCRIPTS) FORCE
-	$(call update_stamp,$(FLOW_BUILD)/6_7_repair.odb flow/extract.tcl flow/eco.tcl flow/eco_hold.tcl flow/test_controls.tcl $(STAGE_SCRIPTS))
+$(STAMPS)/eco.md5: $(FLOW_BUILD)/6_7_repair.odb flow/extract.tcl flow/eco.tcl flow/eco_hold.tcl flow/parasitics.tcl flow/test_controls.tcl $(STAGE_SCRIPTS) FORCE
+	$(call update_stamp,$(FLOW_BUILD)/6_7_repair.odb flow/extract.tcl flow/eco.tcl flow/eco_hold.tcl flow/parasitics.tcl flow/test_controls.tcl $(STAGE_SCRIPTS))
 
 $(FLOW_BUILD)/6_final.odb: $(STAMPS)/eco.md5
 	ECO_INPUT=$(FLOW_BUILD)/6_7_repair.odb $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/6_8_extract.log

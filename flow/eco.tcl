@@ -15,6 +15,7 @@
 # rules (flow/extract.tcl), the same extraction as the hand-off views.
 
 source flow/setup.tcl
+source flow/parasitics.tcl
 set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "$build_dir/6_3_route.odb"}]
 set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "$build_dir/6_final.odb"}]
 set report_dir $build_dir/reports
@@ -22,8 +23,6 @@ file mkdir $report_dir
 open_stage $input {slow fast}
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-read_constraints
-source flow/test_controls.tcl
 
 # The SLVT cap of the requirements, with a margin of a few cells
 set slvt_cap 34.9
@@ -39,11 +38,15 @@ set max_rounds 5
 # (flow/extract.tcl), since extraction in this session would reorder the
 # wires written below. The swaps move no wire, so the same parasitics serve
 # the output, and the own checks of the output stage (skew, power) read them.
+# They are read for each corner and before the constraints, as the sign-off
+# reads them (flow/parasitics.tcl).
 set spef [file rootname $input].spef
 if {![file exists $spef]} {
   error "eco: no parasitics $spef; run flow/extract.tcl first"
 }
-read_spef $spef
+read_extracted $spef {slow fast}
+read_constraints
+source flow/test_controls.tcl
 file copy -force $spef [file rootname $output].spef
 
 # Cells that no swap may touch: macros, taps, fill, and the drivers of the

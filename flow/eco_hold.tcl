@@ -1,21 +1,15 @@
 # BICHIR-DFE hold swaps on the final database, read as the sign-off reads it
 #
-# The port constraints take their clock latency from the register nearest
-# the mean clock arrival (at_mean_arrival), which is chosen when the
-# constraints are read. The threshold-swap ECO (flow/eco.tcl) reads them
-# before the extracted parasitics and with two corners loaded, so it can
-# choose another register than the sign-off, which reads one corner a
-# session with its parasitics first. In run n4 the register it chose sat
-# 7.6 ps later at FF than the sign-off's, and two sample ports read +6.9 ps
-# of hold in the flow and -0.8 ps in the sign-off.
-#
-# This stage reads the threshold-swap ECO's output in the same way: one
-# corner, the extracted parasitics, then the constraints. In the hold
-# session (FF) it moves the data path cells of each path under the hold
-# margin one flavour slower (SLVT to LVT to RVT), a round at a time, and
-# writes the database. The setup session (ECO_HOLD_CHECK=setup, SS) reads
-# the result the same way and fails the stage if setup misses. The swaps
-# move no wire, so the parasitics are copied along.
+# This stage reads the threshold-swap ECO's output one corner a session,
+# with the extracted parasitics before the constraints, as the sign-off
+# reads it. In the hold session (FF) it moves the data path cells of each
+# path under the hold margin one flavour slower (SLVT to LVT to RVT), a
+# round at a time, and writes the database. The setup session
+# (ECO_HOLD_CHECK=setup, SS) reads the result the same way and fails the
+# stage if setup misses. Both sessions fail the stage on any slew,
+# capacitance or fanout limit that the sign-off's electrical check would
+# find at their corner. The swaps move no wire, so the parasitics are copied
+# along.
 
 source flow/setup.tcl
 set input $::env(ECO_INPUT)
@@ -37,7 +31,22 @@ read_spef $spef
 read_constraints
 source flow/test_controls.tcl
 
+# Slew, capacitance and fanout against the kit's limits at this corner
+proc check_limits {when} {
+  global corner
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  set violators [sta::redirect_string_end]
+  set count [llength [regexp -all -inline {\(VIOLATED\)} $violators]]
+  puts "eco_hold: $count slew, capacitance or fanout violations at $corner $when"
+  if {$count > 0} {
+    puts $violators
+    error "eco_hold: $count slew, capacitance or fanout violations at $corner $when"
+  }
+}
+
 if {$check eq "setup"} {
+  check_limits "on [file tail $input]"
   set worst [worst_slack max]
   puts "eco_hold: setup WNS $worst ps at SS, hold WNS [worst_slack min] ps at SS on [file tail $input]"
   if {$worst < 0.0} {
@@ -103,5 +112,6 @@ report_checks -path_delay min -group_path_count 3 -digits 1
 if {![design_is_routed]} {
   error "eco_hold: the design has unrouted nets after the swaps"
 }
+check_limits "after the swaps"
 write_db $output
 file copy -force $spef [file rootname $output].spef

@@ -11,6 +11,7 @@
 # clock arrivals that its edits give.
 
 source flow/setup.tcl
+source flow/parasitics.tcl
 set input [expr {[info exists ::env(ROUTE_ECO_INPUT)] ? $::env(ROUTE_ECO_INPUT) : "$build_dir/6_3_route.odb"}]
 set output [expr {[info exists ::env(ROUTE_ECO_OUTPUT)] ? $::env(ROUTE_ECO_OUTPUT) : "$build_dir/6_4_reroute.odb"}]
 set report_dir [file dirname $output]/reports
@@ -20,18 +21,21 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set ::clock_tree_built 1
-read_constraints
-source flow/test_controls.tcl
-set_cell_rules
 
 set spef [file rootname $input].spef
 if {![file exists $spef]} {
   error "route_eco: no parasitics $spef; run flow/extract.tcl on $input first"
 }
 # Placement parasitics first, which set up the estimator for the nets that
-# this stage changes, then the extracted parasitics over every routed net
+# this stage changes, then the extracted parasitics over every routed net,
+# for each corner, then the constraints, as the sign-off reads them
+# (flow/parasitics.tcl)
+set_wire_estimate
 estimate_parasitics -placement
-read_spef $spef
+read_extracted $spef {slow fast}
+read_constraints
+source flow/test_controls.tcl
+set_cell_rules
 
 set report [open $report_dir/route_eco.rpt w]
 puts $report "Repair ECO on [file tail $input], parasitics of [file tail $spef]"
@@ -152,10 +156,12 @@ proc clock_net_slews {net driver} {
 
 # Move the half of a net's loads nearest its farthest load onto a copy of
 # the net's driver, fed from the driver's own inputs and placed at their
-# centre. The copy keeps the far loads at their siblings' depth in the tree,
-# where a buffer behind the driver put them a whole stage later (run n5:
-# 397.6 ps at SS against a spread of 105.3 ps). The copy's input nets gain
-# a load, so they are judged on their estimate as well.
+# centre. The copy keeps the far loads at their siblings' depth, where a
+# buffer behind the driver put them a whole stage later (run n5, on the
+# clock tree: 397.6 ps at SS against a spread of 105.3 ps). The copy's input
+# nets gain a load, so they are judged on their estimate as well. The copy
+# takes the first free name NAME_ecoN from the given index on, since a
+# second pass may split the same driver again.
 proc split_far_loads {net driver index} {
   global block dbu
   set inst [$driver getInst]
@@ -171,12 +177,16 @@ proc split_far_loads {net driver index} {
   set count [expr {([llength $sinks] + 1) / 2}]
   set group [lmap item [lrange $near_far 0 [expr {$count - 1}]] {lindex $item 1}]
   set master [$inst getMaster]
+  while {[$block findInst "[$inst getName]_eco$index"] ne "NULL"
+      || [$block findNet "[$net getName]_eco$index"] ne "NULL"} {
+    incr index
+  }
   set name "[$inst getName]_eco$index"
   set copy [odb::dbInst_create $block $master $name]
   # The driver stays, so the split net, which loses loads, has no changed
   # cell: it is listed here to be estimated and routed again
-  global clock_split_nets
-  dict set clock_split_nets [$net getName] 1
+  global split_driver_nets
+  dict set split_driver_nets [$net getName] 1
   set changed [list $net]
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
@@ -189,10 +199,12 @@ proc split_far_loads {net driver index} {
   }
   set out_pin [[$driver getMTerm] getName]
   attach_group $block $copy $out_pin $group "[$net getName]_eco$index"
+  set new_net [[$copy findITerm $out_pin] getNet]
+  $new_net setSigType [$net getSigType]
   lassign [group_centre $group $dbu] x y
   place_leaf $copy [list [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]]
   global estimated_clock_nets
-  lappend changed [[$copy findITerm $out_pin] getNet]
+  lappend changed $new_net
   foreach item $changed {
     estimate_net $item
     if {[$item getSigType] eq "CLOCK"} {
@@ -202,7 +214,7 @@ proc split_far_loads {net driver index} {
   return "[llength $group] of [llength $sinks] loads onto $name ([$master getName])"
 }
 
-set clock_split_nets [dict create]
+set split_driver_nets [dict create]
 set clock_splits 0
 set clock_resized 0
 set clock_left {}
@@ -287,37 +299,51 @@ foreach item $clock_left {
 }
 note "clock slew repair: $clock_splits nets split, $clock_resized drivers sized up, [llength $clock_left] left over the bound"
 
-# Split the nets over the slew limit on the extracted parasitics, at either
-# corner. repair_design judges a net by its own Steiner estimate, which put
-# net58735 (66 pins, 55.6 um across) under the limit while its extracted
-# slew read 0.340 ns at SS and 0.328 ns at FF. Such a net gets a buffer for
-# the half of its loads farthest from its driver, at their centroid, and
-# legalising places it.
-sta::redirect_string_begin
-report_check_types -max_slew -violators
-set slew_report [sta::redirect_string_end]
+# Split the nets whose slew on the extracted parasitics, at either corner,
+# comes within a margin of the limit. repair_design judges a net by its own
+# Steiner estimate, which put net58735 (66 pins, 55.6 um across) under the
+# limit while its extracted slew read 0.340 ns at SS and 0.328 ns at FF.
+# The margin covers what comes after this stage: a net split by the second
+# pass is judged only on its estimate, and the threshold swaps of the final
+# stage raise a load's pin capacitance (OA21x2 A2 at FF: 0.65 fF in RVT,
+# 0.71 fF in SLVT). The half of the loads farthest from the driver moves
+# onto a copy of the driver where that is a buffer or inverter with two
+# loads or more (split_far_loads), which keeps them at the same depth: in
+# run n7, net37953 (a BUFx10 with 54 loads, 35 by 36 um) read 326.9 ps at
+# FF with +2.0 ps of setup through its driver at SS, where a buffer stage
+# costs more than that. Any other driver gets a buffer for those loads at
+# their centroid, and legalising places it.
+set slew_limit 320.0
+set slew_split_bound [expr {$slew_limit - 16.0}]
 set split_nets [dict create]
-foreach line [split $slew_report "\n"] {
-  if {![string match "*VIOLATED*" $line]} {
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {CLOCK POWER GROUND}} {
     continue
   }
-  if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)\s*$} $line -> name]} {
-    error "route_eco: unparsed slew report line: $line"
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max])}]
   }
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
-    error "route_eco: no timing pin for the slew violator $name"
+  if {$worst > $slew_split_bound} {
+    dict set split_nets [$net getName] [list $net $worst]
   }
-  set net [[sta::sta_to_db_pin $pin] getNet]
-  dict set split_nets [$net getName] $net
 }
+note [format "slew split: %d nets over %.0f ps at SS or FF on the extracted parasitics" [dict size $split_nets] $slew_split_bound]
 set slew_split_buffer BUFx12_ASAP7_75t_R
 set master [$db findMaster $slew_split_buffer]
 set slew_splits 0
-dict for {name net} $split_nets {
+set slew_copies 0
+dict for {name item} $split_nets {
+  lassign $item net worst
   set driver [driver_of $net]
-  if {$driver eq "" || [$net getSigType] eq "CLOCK"} {
-    error "route_eco: slew violators on $name, which has no output driver or is a clock net"
+  if {$driver eq ""} {
+    error "route_eco: slew of [format %.1f $worst] ps on $name, which has no output driver"
+  }
+  set driver_cell [[[$driver getInst] getMaster] getName]
+  if {[regexp {^(BUF|INV|HB)} $driver_cell] && [llength [net_sinks $net $dbu]] >= 2} {
+    note [format "slew split %s %.1f ps: %s" $name $worst [split_far_loads $net $driver $slew_copies]]
+    incr slew_copies
+    continue
   }
   lassign [$driver getAvgXY] found dx dy
   set loads {}
@@ -338,6 +364,9 @@ dict for {name net} $split_nets {
   }
   set x [expr {$sx / [llength $far]}]
   set y [expr {$sy / [llength $far]}]
+  while {[$block findInst "slewbuf_$slew_splits"] ne "NULL" || [$block findNet "slewbuf_${slew_splits}_net"] ne "NULL"} {
+    incr slew_splits
+  }
   set inst [odb::dbInst_create $block $master "slewbuf_$slew_splits"]
   set new_net [odb::dbNet_create $block "slewbuf_${slew_splits}_net"]
   [$inst findITerm A] connect $net
@@ -349,11 +378,11 @@ dict for {name net} $split_nets {
   }
   $inst setLocation [expr {round($x) - [$master getWidth] / 2}] [expr {round($y) - [$master getHeight] / 2}]
   $inst setPlacementStatus PLACED
-  note [format "slew split %s: %d of %d loads behind slewbuf_%d at (%.2f, %.2f) um" \
-    $name [llength $far] [llength $loads] $slew_splits [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  note [format "slew split %s %.1f ps: %d of %d loads behind slewbuf_%d at (%.2f, %.2f) um" \
+    $name $worst [llength $far] [llength $loads] $slew_splits [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   incr slew_splits
 }
-note "slew splits: $slew_splits nets"
+note "slew splits: [dict size $split_nets] nets, $slew_copies onto copies of the driver"
 
 # A master change that only swaps the threshold flavour keeps the cell's
 # outline, pins and metal, so its wires stay
@@ -366,8 +395,8 @@ proc same_footprint {master other} {
 # The nets on cells that are new, moved or resized, and the count of those
 # cells
 proc changed_nets {} {
-  global block before clock_split_nets
-  set nets $clock_split_nets
+  global block before split_driver_nets
+  set nets $split_driver_nets
   set changed 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -455,7 +484,7 @@ note "after the slew splits, before the changed nets are estimated: setup WNS [w
 # then the extracted ones on the routed nets, then placement parasitics
 # again on the changed nets, whose extracted ones no longer fit their pins
 estimate_parasitics -placement
-read_spef $spef
+read_extracted $spef {slow fast}
 note "placement parasitics on [estimate_changed] changed nets, extracted on the others"
 note "after the slew splits: setup WNS [worst_slack max] ps at SS, hold WNS [worst_slack min] ps at FF or SS"
 sram_hold
