@@ -8,6 +8,7 @@
 #   [HOLD_ENDS=<chains.txt of another stage>] HOLD_OUT=<folder> openroad -threads 3 -no_init -exit scripts/hold_paths.tcl
 
 source flow/setup.tcl
+source flow/parasitics.tcl
 foreach name {HOLD_INPUT HOLD_OUT} {
   if {![info exists ::env($name)]} {
     error "hold paths: set $name"
@@ -23,13 +24,16 @@ file mkdir $out_dir
 
 open_stage $input $corners
 set ::clock_tree_built 1
-read_constraints
-source flow/test_controls.tcl
 set block [ord::get_db_block]
+# Parasitics for each corner and before the constraints, as the sign-off
+# reads them (flow/parasitics.tcl)
+set_wire_estimate
 estimate_parasitics -placement
 if {$spef ne ""} {
-  read_spef $spef
+  read_extracted $spef $corners
 }
+read_constraints
+source flow/test_controls.tcl
 puts "hold paths: [file tail $input], parasitics [expr {$spef ne "" ? [file tail $spef] : "placement"}], corners $corners"
 
 proc hold_buffer {inst} {
