@@ -311,8 +311,10 @@ note "clock slew repair: $clock_splits nets split, $clock_resized drivers sized 
 # loads or more (split_far_loads), which keeps them at the same depth: in
 # run n7, net37953 (a BUFx10 with 54 loads, 35 by 36 um) read 326.9 ps at
 # FF with +2.0 ps of setup through its driver at SS, where a buffer stage
-# costs more than that. Any other driver gets a buffer for those loads at
-# their centroid, and legalising places it.
+# costs more than that. Any other driver gets a buffer, placed by
+# legalising: where the wire adds more than 15 ps to the driver's own output
+# slew, for the far half of the loads at their centroid, and otherwise, for
+# a driver too weak for its wire, for every load beside the driver.
 set slew_limit 320.0
 set slew_split_bound [expr {$slew_limit - 16.0}]
 set split_nets [dict create]
@@ -355,15 +357,29 @@ dict for {name item} $split_nets {
     lappend loads [list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm $x $y]
   }
   set loads [lsort -real -index 0 $loads]
-  set far [lrange $loads [expr {[llength $loads] / 2}] end]
-  set sx 0
-  set sy 0
-  foreach load $far {
-    set sx [expr {$sx + [lindex $load 2]}]
-    set sy [expr {$sy + [lindex $load 3]}]
+  set driver_slew [get_property [sta_pin $driver] slew_max]
+  if {$worst - $driver_slew > 15.0} {
+    # The wire makes the slew: the far half of the loads behind a buffer
+    # at their centroid
+    set far [lrange $loads [expr {[llength $loads] / 2}] end]
+    set sx 0
+    set sy 0
+    foreach load $far {
+      set sx [expr {$sx + [lindex $load 2]}]
+      set sy [expr {$sy + [lindex $load 3]}]
+    }
+    set x [expr {$sx / [llength $far]}]
+    set y [expr {$sy / [llength $far]}]
+  } else {
+    # The driver is too weak for its wire: every load behind a buffer
+    # beside the driver. In run n8's first pass a buffer at the one load of
+    # _011008_ (an AOI21x1 at 314.6 ps on its own output, 81 um from its
+    # load) raised the load's slew from 317.1 to 330.2 ps, the worse of
+    # SS and FF.
+    set far $loads
+    set x $dx
+    set y $dy
   }
-  set x [expr {$sx / [llength $far]}]
-  set y [expr {$sy / [llength $far]}]
   while {[$block findInst "slewbuf_$slew_splits"] ne "NULL" || [$block findNet "slewbuf_${slew_splits}_net"] ne "NULL"} {
     incr slew_splits
   }
@@ -378,8 +394,8 @@ dict for {name item} $split_nets {
   }
   $inst setLocation [expr {round($x) - [$master getWidth] / 2}] [expr {round($y) - [$master getHeight] / 2}]
   $inst setPlacementStatus PLACED
-  note [format "slew split %s %.1f ps: %d of %d loads behind slewbuf_%d at (%.2f, %.2f) um" \
-    $name $worst [llength $far] [llength $loads] $slew_splits [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  note [format "slew split %s %.1f ps (driver %.1f ps): %d of %d loads behind slewbuf_%d at (%.2f, %.2f) um" \
+    $name $worst $driver_slew [llength $far] [llength $loads] $slew_splits [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   incr slew_splits
 }
 note "slew splits: [dict size $split_nets] nets, $slew_copies onto copies of the driver"
