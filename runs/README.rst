@@ -483,6 +483,26 @@ without macros unless marked.
      - 14,468
      - 121,224
      - the same clone at commit df6ac07 (nets that feed clock buffers held to 60 ps), rebuilt from the first route ECO pass on: first pass as in n6; second pass 2 resizes, 327 nets routed again, 0 violations; SLVT 33.96%; ``make signoff``: SIGNOFF FAIL, 27 passed, electrical failed (12 pins of one net at 320.6 to 326.9 ps against 320 ps at FF); every own check passes: clk spread 58.8 ps at SS, clock-pin slew 58.9 ps at SS; setup +0.9 ps at SS and hold +7.3 ps at FF in the sign-off (clock_slew.rst, signoff_n7.txt)
+   * - n8
+     - 1
+     - second route ECO pass, stopped
+     - +5.0
+     -
+     - +8.0
+     -
+     -
+     -
+     - run n3's clone at commit 71d1d73 (parasitics read for each corner and before the constraints, slew split at 304 ps), rebuilt from the threshold swaps after detailed routing on: first pass 13 nets split (4 onto copies of the driver, net37953 among them), 544 nets routed again, 0 violations; figures after the first pass's repair; stopped in the second pass, whose split found two one-load nets that the first pass had buffered at the load (electrical_slew.rst)
+   * - n9
+     - 1
+     - final database, sign-off started
+     - +1.2
+     -
+     - +4.8
+     -
+     -
+     - 121,184
+     - the same clone at commit fa29636 (a weak driver's buffer beside the driver), rebuilt from the first route ECO pass on: first pass 13 nets split, 4 onto copies, 8 buffers beside the driver; second pass no signal net over 304 ps, 3 clock resizes, 363 nets routed again, 0 violations; final stage SLVT 33.92%, 0 slew, capacitance or fanout violations at FF and SS; sign-off not ended when this row was written (electrical_slew.rst)
 
 Layout pictures
 ---------------

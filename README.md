@@ -42,9 +42,14 @@ net read 320.6 to 326.9 ps of slew at FF against the 320 ps limit
 (signoff/pending); SS and TT pass. Every other item passed, slack among
 them (setup +0.9 ps at SS, hold +7.3 ps at FF), and every own check
 passed, the clk spread (58.8 ps at SS) and the clock-pin slew (58.9 ps at
-SS) among them (`runs/signoff_n7.txt`, `runs/clock_slew.rst`). No full
-sign-off run of main has
-ended in SIGNOFF PASS. The figures below are run n7's unless a row names
+SS) among them (`runs/signoff_n7.txt`, `runs/clock_slew.rst`). The ECO
+stages then read the parasitics as the sign-off does and split every
+signal net over 304 ps (`runs/electrical_slew.rst`). Run n9 (the same
+clone at commit fa29636, rebuilt from the first route ECO pass on) ended
+its final stage with setup +1.2 ps at SS, hold +4.8 ps at FF and no slew,
+capacitance or fanout violation at FF or SS; its `make signoff` had not
+ended when this was written, so its verdict is not claimed. No full
+sign-off run of main has ended in SIGNOFF PASS. The figures below are run n7's unless a row names
 another run. You rebuild release 1.0 with `make signoff` at commit
 a752d95.
 
@@ -256,7 +261,18 @@ it signed off yet:
   every corner (worst 58.9 ps at SS) and the clk spread is 58.8 ps at SS.
 - The final stage ends with hold swaps at FF read as the sign-off reads the
   port constraints, one corner with the parasitics read before the SDC,
-  and fails on a setup miss at SS (`flow/eco_hold.tcl`).
+  and fails on a setup miss at SS and on any slew, capacitance or fanout
+  violation at FF or SS (`flow/eco_hold.tcl`).
+- The ECO stages on the routed database read the extracted parasitics for
+  each corner and before the constraints, as the sign-off does
+  (`flow/parasitics.tcl`). Read once with two corners loaded, the fast
+  corner read the slow corner's slew on run n7's failing net (313.2 ps
+  against 326.9 ps), and hold at FF read +4.6 ps with the constraints read
+  first against the sign-off's +7.3 ps (`scripts/parasitics_reading.tcl`,
+  `runs/electrical_slew.rst`). The route ECO's slew split judges every
+  signal net against 304 ps, 16 ps inside the limit; it moves the far
+  half of a buffer's loads onto a copy of it, and puts a weak driver's
+  buffer beside the driver.
 - Global routing repairs setup in two passes before its hold repair (run n3:
   -105.2 ps before, -96.4 ps once the changed nets were routed again, TNS
   -5.39 ns against -25.78 ns without it).
@@ -299,15 +315,12 @@ flow, and their branches were not kept.
 - Electrical: on run n7's final database twelve load pins of net37953
   (a BUFx10 SLVT driving 54 loads of one FIR Booth digit) read 320.6 to
   326.9 ps of slew at FF against 320 ps in the sign-off. The route ECO
-  splits nets over the limit as its two-corner session reads them, before
-  the final threshold swaps raise the loads' capacitance, and run n5 read
-  315.1 ps on the same pin. A margin on that split, or a slew check in the
-  final stage's one-corner FF session, needs the second route ECO pass
-  again and was not run.
-- `flow/eco.tcl` and `flow/route_eco.tcl` read the SDC before the
-  extracted parasitics and with two corners loaded, so their port
-  reference register can differ from the sign-off's (`flow/eco_hold.tcl`
-  reads them the sign-off's way at the end).
+  read the SPEF once with two corners loaded, and its fast corner read the
+  slow corner's 313.2 ps. Run n9 reads the parasitics for each corner,
+  split the net onto a copy of its driver, and its final stage found no
+  violation at FF or SS; the sign-off's electrical item on run n9 is not
+  in (`runs/electrical_slew.rst`), and the row stays in signoff/pending
+  until it passes.
 - Release 1.0's placement estimate read the worst 100 setup endpoints 18 ps
   better than extracted and the mean clock arrival 22.2 ps late (the 326 ps
   median after the tree stage and the 265.5 ps mean of the final database
