@@ -266,3 +266,7 @@ beside them was not recorded, so both are upper bounds only.
 Run ci14 ran the same way at commit 2c49fd5 (the route ECO's copies of the
 driver and run n7's records) with no flow run beside it, and passed in
 986 s (16 min 26 s).
+
+Run ci15 ran the same way at commit 9db18f8 (the ECO stages' reading of the
+parasitics and the electrical record), beside run n9's ``make signoff`` at
+8 threads, and passed in 734 s (12 min 14 s).
