@@ -495,14 +495,14 @@ without macros unless marked.
      - run n3's clone at commit 71d1d73 (parasitics read for each corner and before the constraints, slew split at 304 ps), rebuilt from the threshold swaps after detailed routing on: first pass 13 nets split (4 onto copies of the driver, net37953 among them), 544 nets routed again, 0 violations; figures after the first pass's repair; stopped in the second pass, whose split found two one-load nets that the first pass had buffered at the load (electrical_slew.rst)
    * - n9
      - 1
-     - final database, sign-off started
+     - final database, GDS, sign-off
      - +1.2
      -
      - +4.8
      -
      -
      - 121,184
-     - the same clone at commit fa29636 (a weak driver's buffer beside the driver), rebuilt from the first route ECO pass on: first pass 13 nets split, 4 onto copies, 8 buffers beside the driver; second pass no signal net over 304 ps, 3 clock resizes, 363 nets routed again, 0 violations; final stage SLVT 33.92%, 0 slew, capacitance or fanout violations at FF and SS; sign-off not ended when this row was written (electrical_slew.rst)
+     - the same clone at commit fa29636 (a weak driver's buffer beside the driver), rebuilt from the first route ECO pass on: first pass 13 nets split, 4 onto copies, 8 buffers beside the driver; second pass no signal net over 304 ps, 3 clock resizes, 363 nets routed again, 0 violations; final stage SLVT 33.92%, 0 slew, capacitance or fanout violations at FF and SS; ``make signoff``: SIGNOFF FAIL, 27 passed, electrical failed on its stale pending row alone, every own check passes (clk spread 58.7 ps, clock-pin slew 57.7 ps at SS); ``signoff run --only electrical`` at 5213297 passed 13 of 13 (electrical_slew.rst, signoff_n9.txt)
 
 Layout pictures
 ---------------

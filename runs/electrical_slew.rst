@@ -148,17 +148,21 @@ repair, hold +8.0 ps; 544 nets routed again, 0 violations.
   capacitance and fanout check found 0 violations at FF and 0 at SS, and
   the setup check read +1.2 ps at SS (hold +19.1 ps at SS).
 
-``make signoff`` on run n9 was started in the same clone at commit
-fa29636; its verdict is not in this record, which was written before it
-ended.
+``make signoff`` on run n9 in the same clone at commit fa29636 ended
+SIGNOFF FAIL with 27 items passed and electrical failed on 1 of 14 items:
+"nothing fails under the pending row bichir_dfe:electrical: remove the
+row". Every own check passed (clk spread 58.7 ps at SS, clock-pin slew
+57.7 ps at SS, SLVT 33.9%). With the row dropped (commit 5213297),
+``signoff run --only electrical`` on the same build passed 13 of 13
+(``runs/signoff_n9.txt``).
 
 Not checked
 -----------
 
 * The TT corner is not read by the final stage; the sign-off reads it.
-* Run n9 has not been through the sign-off in this record, so its
-  electrical item, the own checks (clk spread, clock-pin slew) and every
-  other figure of the sign-off are unknown here.
+* Run n9's slack, IR and power figures were not read out of its sign-off
+  report for this record.
+* No single sign-off run has passed run n9 with the empty pending file.
 * Which nets over 304 ps would have gone over 320 ps without a split was
   not measured; the margin is a bound taken from the pin capacitance step
   above, not a fitted figure.

@@ -45,10 +45,14 @@ passed, the clk spread (58.8 ps at SS) and the clock-pin slew (58.9 ps at
 SS) among them (`runs/signoff_n7.txt`, `runs/clock_slew.rst`). The ECO
 stages then read the parasitics as the sign-off does and split every
 signal net over 304 ps (`runs/electrical_slew.rst`). Run n9 (the same
-clone at commit fa29636, rebuilt from the first route ECO pass on) ended
-its final stage with setup +1.2 ps at SS, hold +4.8 ps at FF and no slew,
-capacitance or fanout violation at FF or SS; its `make signoff` had not
-ended when this was written, so its verdict is not claimed. No full
+clone at commit fa29636, rebuilt from the first route ECO pass on) ran
+`make signoff` and ended `SIGNOFF FAIL bichir_dfe (not signed off): 27
+passed; failed: electrical`, with every own check passing (clk spread 58.7
+ps at SS, clock-pin slew 57.7 ps at SS, SLVT 33.9%). The electrical item's
+only failure was its stale pending row ("nothing fails under the pending
+row"); with the row dropped (commit 5213297), `signoff run --only
+electrical` on the same build passed 13 of 13 (`runs/signoff_n9.txt`).
+No full
 sign-off run of main has ended in SIGNOFF PASS. The figures below are run n7's unless a row names
 another run. You rebuild release 1.0 with `make signoff` at commit
 a752d95.
@@ -86,7 +90,7 @@ targets named.
 | Clock gating | throughout | the RTL's clock gates copied beside their registers; equivalence with the RTL passes; the gate count was not read out for run n7 (run rel1: 663) | sign-off |
 | Outline | 3:2, west to east, 52% utilization at freeze | 229.2 x 152.8 um die (ratio 1.5000, 35,021.76 um2) around the 223.884 x 149.310 um core, 47.1% full; release 1.0's die was 227.988 x 153.630 um (ratio 1.484, a miss) | `make check-floorplan`, sign-off (`goals`), `make check-layout` |
 | Pin edges, layers | samples north, soft south, txi and APB west, txo east; signals M1 to M7, M8 and M9 power only | floorplan check passes; signals routed on M2 to M7, 0 violations, 0 opens, 0 shorts, 782,839 um of wire | `make check-floorplan`, sign-off |
-| Electrical | Liberty's and the SDC's slew and capacitance limits | **miss**: 12 pins of one net over the 320 ps data slew limit at FF (worst 326.9 ps); SS, TT and every capacitance pass | sign-off (signoff/pending) |
+| Electrical | Liberty's and the SDC's slew and capacitance limits | run n7: **miss**, 12 pins of one net over the 320 ps data slew limit at FF (worst 326.9 ps); run n9: 13 of 13 items pass (`signoff run --only electrical` at commit 5213297) | sign-off |
 | SLVT share | at most 35% of cells | 34.0% (41,171 of 121,224) | `make check-layout` |
 | Static IR drop | 3% of 0.7 V per rail at 1.25 times virus power (21 mV) | VDD 8.40 mV (1.20%) and VSS 9.65 mV (1.38%) at 1.0 times against the sign-off's 2.4%; own maps at 1.25 times: virus VDD 10.49 mV, VSS 12.06 mV, workload VDD 10.06 mV, VSS 10.02 mV; grid unchanged from the floorplan | sign-off, `make ir-maps`, `make check-layout` |
 | Clock skew | 80 ps in the core domain | 58.8 ps at SS, 45.5 ps at TT, 39.0 ps at FF over all 8,078 `clk` sinks; clock-pin slew 58.9 ps at SS, 52.7 ps at TT, 51.2 ps at FF against 60 | `make check-layout`, `make check-clock-slew`, sign-off |
@@ -312,15 +316,10 @@ flow, and their branches were not kept.
   -63.0 ps at global routing (release -57.6). Release 1.0 was built
   without it; run n3, built with it, inserted 1,927 hold buffers after the
   clock tree, and its later counts were not broken down by cause.
-- Electrical: on run n7's final database twelve load pins of net37953
-  (a BUFx10 SLVT driving 54 loads of one FIR Booth digit) read 320.6 to
-  326.9 ps of slew at FF against 320 ps in the sign-off. The route ECO
-  read the SPEF once with two corners loaded, and its fast corner read the
-  slow corner's 313.2 ps. Run n9 reads the parasitics for each corner,
-  split the net onto a copy of its driver, and its final stage found no
-  violation at FF or SS; the sign-off's electrical item on run n9 is not
-  in (`runs/electrical_slew.rst`), and the row stays in signoff/pending
-  until it passes.
+- Electrical passed on run n9 only in a run of its own (`--only
+  electrical`), after the full `make signoff` failed it on the stale
+  pending row alone. No single sign-off run of main has ended in SIGNOFF
+  PASS, and the target table keeps run n7's other figures.
 - Release 1.0's placement estimate read the worst 100 setup endpoints 18 ps
   better than extracted and the mean clock arrival 22.2 ps late (the 326 ps
   median after the tree stage and the 265.5 ps mean of the final database
