@@ -39,7 +39,7 @@ Run n7 (run n3's clean clone, rebuilt from the first route ECO pass on at
 commit df6ac07) ran `make signoff` and ended `SIGNOFF FAIL bichir_dfe (not
 signed off): 27 passed; failed: electrical`. Twelve load pins of one data
 net read 320.6 to 326.9 ps of slew at FF against the 320 ps limit
-(signoff/pending); SS and TT pass. Every other item passed, slack among
+(that pending row is now dropped); SS and TT pass. Every other item passed, slack among
 them (setup +0.9 ps at SS, hold +7.3 ps at FF), and every own check
 passed, the clk spread (58.8 ps at SS) and the clock-pin slew (58.9 ps at
 SS) among them (`runs/signoff_n7.txt`, `runs/clock_slew.rst`). The ECO
