@@ -503,13 +503,23 @@ without macros unless marked.
      -
      - 121,184
      - the same clone at commit fa29636 (a weak driver's buffer beside the driver), rebuilt from the first route ECO pass on: first pass 13 nets split, 4 onto copies, 8 buffers beside the driver; second pass no signal net over 304 ps, 3 clock resizes, 363 nets routed again, 0 violations; final stage SLVT 33.92%, 0 slew, capacitance or fanout violations at FF and SS; ``make signoff``: SIGNOFF FAIL, 27 passed, electrical failed on its stale pending row alone, every own check passes (clk spread 58.7 ps, clock-pin slew 57.7 ps at SS); ``signoff run --only electrical`` at 5213297 passed 13 of 13 (electrical_slew.rst, signoff_n9.txt)
+   * - n10
+     - 1
+     - sign-off of n9
+     - +1.2
+     -
+     - +4.8
+     -
+     - 14,465
+     - 121,184
+     - ``make signoff`` in the same clone at commit 7fe91c5 (documents and the empty pending file after fa29636) on run n9's build; no flow stage ran again, the views were checked again; SIGNOFF PASS, 28 passed (not applicable: lock, frozen, antenna, rebuilt, levels, faults), every own check passes; hold +19.1 ps at SS, +14.3 ps at TT, +4.8 ps at FF; worst data slew 303.0 ps at SS and 290.6 ps at FF; clk spread 58.7 ps and clock-pin slew 57.7 ps at SS; IR VSS 9.65 mV at 1.0 times; 80.71 mW virus; about 70 min from the view checks to the verdict (signoff_n10.txt)
 
 Layout pictures
 ---------------
 
-``layout.png`` shows run n7's final database by design unit. It is written by
+``layout.png`` shows run n9's final database by design unit. It is written by
 ``make picture`` (``scripts/placement_dump.tcl`` and
-``scripts/unit_picture.py``) from ``6_final.odb`` of run n7, in about 35 s.
+``scripts/unit_picture.py``) from ``6_final.odb`` of run n9, in about 30 s.
 Registers keep their RTL hierarchy after flat synthesis, so each register takes
 the unit of its instance path and each macro that of its wrapper. The gates
 (``_123456_``) and the buffers of timing repair (``place*``, ``rebuffer*``,
@@ -531,7 +541,7 @@ as thin lines down their middles (VDD magenta, VSS black).
      - Cells
      - Registers under
    * - FIR
-     - 24,257
+     - 24,258
      - ``u_datapath.u_fir``
    * - Derotator
      - 12,460
@@ -540,17 +550,17 @@ as thin lines down their middles (VDD magenta, VSS black).
      - 32,924
      - ``u_feedback``, ``u_error``, ``u_error_monitor``
    * - LMS and phase updates
-     - 25,992
+     - 25,994
      - ``u_fir_update``, ``u_rotate_back``, ``g_sample``, ``fir_held``, ``g_angle``
    * - Context banks
-     - 11,112
+     - 11,114
      - ``u_datapath.u_banks``
    * - Buffers and sequencer
-     - 6,291
+     - 6,289
      - ``u_input``, ``u_output``, ``u_sequencer``, the macro wrappers, the
        datapath's stage tags
    * - APB and registers
-     - 2,625
+     - 2,622
      - ``u_apb_bridge``, ``u_core_regs``, the reset synchronizers
    * - Transmit bus
      - 2,094
@@ -559,14 +569,14 @@ as thin lines down their middles (VDD magenta, VSS black).
      - 1,108
      - ``clkbuf*``, ``clkleaf*``, ``clkdelay*`` and every ICG, by name
    * - Hold buffers
-     - 2,315
+     - 2,275
      - ``hold*``, by name
    * - Not reached by the walk
      - 46
      - cells on nets of more than 64 pins only
 
-The 121,224 cells are those of run n7's final database. The fill and tap
-cells (159,852) are grey, and the macro halos and channels without rows are white.
+The 121,184 cells are those of run n9's final database. The fill and tap
+cells (159,863) are grey, and the macro halos and channels without rows are white.
 
 .. image:: layout.png
    :width: 700

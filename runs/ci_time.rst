@@ -270,3 +270,7 @@ driver and run n7's records) with no flow run beside it, and passed in
 Run ci15 ran the same way at commit 9db18f8 (the ECO stages' reading of the
 parasitics and the electrical record), beside run n9's ``make signoff`` at
 8 threads, and passed in 734 s (12 min 14 s).
+
+Run ci16 ran the same way at commit 7fe91c5 (run n9's records and the empty
+pending file) and passed in 743 s (12 min 23 s). What ran beside it was
+not recorded, so it is an upper bound only.

@@ -156,13 +156,20 @@ row". Every own check passed (clk spread 58.7 ps at SS, clock-pin slew
 ``signoff run --only electrical`` on the same build passed 13 of 13
 (``runs/signoff_n9.txt``).
 
+Run n10 is ``make signoff`` in the same clone at commit 7fe91c5, whose
+changes after fa29636 are documents and the empty pending file, on run n9's
+build. No flow stage ran again. It ended ``SIGNOFF PASS bichir_dfe: 28
+passed`` with every own check passing. Electrical passed 13 of 13 items:
+0 pins over the slew or capacitance limits at SS, TT and FF in both
+modes, the worst data slew 303.0 ps at SS (``_173841_/A1``), 280.0 ps at
+TT and 290.6 ps at FF (``_187459_/B1``), the worst load 18.3 fF against
+23.04 fF. Slack read +1.2 ps setup at SS and hold +19.1 ps at SS, +14.3
+ps at TT and +4.8 ps at FF (``runs/signoff_n10.txt``).
+
 Not checked
 -----------
 
 * The TT corner is not read by the final stage; the sign-off reads it.
-* Run n9's slack, IR and power figures were not read out of its sign-off
-  report for this record.
-* No single sign-off run has passed run n9 with the empty pending file.
 * Which nets over 304 ps would have gone over 320 ps without a split was
   not measured; the margin is a bound taken from the pin capacitance step
   above, not a fitted figure.

@@ -34,28 +34,21 @@ measured the core.
 The main branch fixes all three: the queue and sequencer changes of R30 and
 R31, with bench sequences in the `presets` run that fail on release 1.0's
 RTL, and a 229.2 um x 152.8 um die around the same core. It also carries
-the flow changes listed under Since release 1.0. Main is not signed off.
-Run n7 (run n3's clean clone, rebuilt from the first route ECO pass on at
-commit df6ac07) ran `make signoff` and ended `SIGNOFF FAIL bichir_dfe (not
-signed off): 27 passed; failed: electrical`. Twelve load pins of one data
-net read 320.6 to 326.9 ps of slew at FF against the 320 ps limit
-(that pending row is now dropped); SS and TT pass. Every other item passed, slack among
-them (setup +0.9 ps at SS, hold +7.3 ps at FF), and every own check
-passed, the clk spread (58.8 ps at SS) and the clock-pin slew (58.9 ps at
-SS) among them (`runs/signoff_n7.txt`, `runs/clock_slew.rst`). The ECO
-stages then read the parasitics as the sign-off does and split every
-signal net over 304 ps (`runs/electrical_slew.rst`). Run n9 (the same
-clone at commit fa29636, rebuilt from the first route ECO pass on) ran
-`make signoff` and ended `SIGNOFF FAIL bichir_dfe (not signed off): 27
-passed; failed: electrical`, with every own check passing (clk spread 58.7
-ps at SS, clock-pin slew 57.7 ps at SS, SLVT 33.9%). The electrical item's
-only failure was its stale pending row ("nothing fails under the pending
-row"); with the row dropped (commit 5213297), `signoff run --only
-electrical` on the same build passed 13 of 13 (`runs/signoff_n9.txt`).
-No full
-sign-off run of main has ended in SIGNOFF PASS. The figures below are run n7's unless a row names
-another run. You rebuild release 1.0 with `make signoff` at commit
-a752d95.
+the flow changes listed under Since release 1.0. Main is signed off at
+commit 7fe91c5 by run n10: `make signoff` in a clean checkout of that
+commit, on the build folder of run n9, ended `SIGNOFF PASS bichir_dfe: 28
+passed` (not applicable: lock, frozen, antenna, rebuilt, levels, faults)
+with every own check passing (`runs/signoff_n10.txt`). No flow stage ran
+again in run n10, since no input of any stage had changed; the views were
+checked again and the sign-off and own checks ran in full. Run n9's final
+database was built in that folder in stages: through detailed routing by
+run n3 at the commits that its row names, and from the first route ECO
+pass on at commit fa29636, whose flow files are those of 7fe91c5. In
+run n8 the floorplan stage's two stamps were set back by hand after an edit
+that was taken back (`runs/electrical_slew.rst`). Main has not been
+rebuilt from an empty build folder. The figures below are run
+n10's unless a row names another run. You rebuild release 1.0 with `make
+signoff` at commit a752d95.
 
 The sign-off's `lock` item is not applicable in a clone without the locked
 limits beside it. It is compared, and passes, in the project's own checkout
@@ -67,34 +60,34 @@ the way there from run m2
 
 ![Layout of the final database by design unit](runs/layout.png)
 
-*Run n7's final database (`make picture`): standard cells coloured by the design unit of the registers they connect to, the four SRAMs by role, M8 and M9 straps as thin lines, bumps as discs.*
+*Run n9's final database (`make picture`): standard cells coloured by the design unit of the registers they connect to, the four SRAMs by role, M8 and M9 straps as thin lines, bumps as discs.*
 
 ## Targets
 
-Figures are those of run n7 (main, commit df6ac07 from the first route ECO
-pass on, signed off in the same clone) unless another run is named. Release
+Figures are those of run n10 (the sign-off of run n9's final database at
+commit 7fe91c5) unless another run is named. Release
 1.0's figures are those of run rel1 in `runs/signoff_rel1.txt`.
 "Sign-off" is the `signoff` command, and the own checks are the make
 targets named.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.0 GHz, setup slack >= 0 | +0.9 ps WNS at SS (+225.3 ps at TT, +284.0 ps at FF), functional mode | sign-off |
-| Hold | 8 ps uncertainty, slack >= 0 | +24.3 ps at SS, +14.7 ps at TT, +7.3 ps at FF, in both modes | sign-off |
-| Decision loop | 700 ps at SS | 504.8 ps register to register (look-ahead form), propagated clocks, slack 346.6 ps | `make check-layout` |
-| APB clock | 200 MHz, 150 ps uncertainty | every `pclk` path and the `pclk` to `clk` register paths under their 1 ns maximum delay meet at every corner; their own slack was not read out for run n7 (run rel1: +1,990.9 ps and +206.8 ps) | sign-off |
-| Scan shift | 100 MHz | +4,888.0 ps setup at SS and +7.3 ps hold at FF in the shift mode | sign-off |
-| Port delays | samples 400 ps, soft outputs 450 ps, transmit bus 550 ps, APB 2.0 ns | every port path meets in both modes at every corner; port registers of `clk` within 20.6 ps of the mean at SS (limit 50 ps) | sign-off |
+| Core clock, SS 0.63 V 100 C | 1.0 GHz, setup slack >= 0 | +1.2 ps WNS at SS (+224.9 ps at TT, +284.8 ps at FF), functional mode | sign-off |
+| Hold | 8 ps uncertainty, slack >= 0 | +19.1 ps at SS, +14.3 ps at TT, +4.8 ps at FF, in both modes | sign-off |
+| Decision loop | 700 ps at SS | 505.3 ps register to register (look-ahead form), propagated clocks, slack 345.1 ps | `make check-layout` |
+| APB clock | 200 MHz, 150 ps uncertainty | every `pclk` path and the `pclk` to `clk` register paths under their 1 ns maximum delay meet at every corner; their own slack was not read out for run n10 (run rel1: +1,990.9 ps and +206.8 ps) | sign-off |
+| Scan shift | 100 MHz | +4,888.0 ps setup at SS and +4.8 ps hold at FF in the shift mode | sign-off |
+| Port delays | samples 400 ps, soft outputs 450 ps, transmit bus 550 ps, APB 2.0 ns | every port path meets in both modes at every corner; port registers of `clk` within 20.4 ps of the mean at SS (limit 50 ps) | sign-off |
 | Throughput | 0.99 symbols per lane cycle or more | 1.0000 (bench `+test=workload`) | sign-off |
 | Full scan | 16 chains balanced within one flop | 16 chains of 517 flip-flops; `make scan-sim` shifts all 16 on the final netlist | `make scan-sim` |
-| Clock gating | throughout | the RTL's clock gates copied beside their registers; equivalence with the RTL passes; the gate count was not read out for run n7 (run rel1: 663) | sign-off |
+| Clock gating | throughout | the RTL's clock gates copied beside their registers; equivalence with the RTL passes; the gate count was not read out for run n10 (run rel1: 663) | sign-off |
 | Outline | 3:2, west to east, 52% utilization at freeze | 229.2 x 152.8 um die (ratio 1.5000, 35,021.76 um2) around the 223.884 x 149.310 um core, 47.1% full; release 1.0's die was 227.988 x 153.630 um (ratio 1.484, a miss) | `make check-floorplan`, sign-off (`goals`), `make check-layout` |
-| Pin edges, layers | samples north, soft south, txi and APB west, txo east; signals M1 to M7, M8 and M9 power only | floorplan check passes; signals routed on M2 to M7, 0 violations, 0 opens, 0 shorts, 782,839 um of wire | `make check-floorplan`, sign-off |
-| Electrical | Liberty's and the SDC's slew and capacitance limits | run n7: **miss**, 12 pins of one net over the 320 ps data slew limit at FF (worst 326.9 ps); run n9: 13 of 13 items pass (`signoff run --only electrical` at commit 5213297) | sign-off |
-| SLVT share | at most 35% of cells | 34.0% (41,171 of 121,224) | `make check-layout` |
+| Pin edges, layers | samples north, soft south, txi and APB west, txo east; signals M1 to M7, M8 and M9 power only | floorplan check passes; signals routed on M2 to M7, 0 violations, 0 opens, 0 shorts, 782,897 um of wire | `make check-floorplan`, sign-off |
+| Electrical | Liberty's and the SDC's slew and capacitance limits | 0 pins over at SS, TT and FF in both modes; worst data slew 303.0 ps at SS, 280.0 ps at TT, 290.6 ps at FF against 320 ps; worst load 18.3 fF against 23.04 fF (`runs/electrical_slew.rst`) | sign-off |
+| SLVT share | at most 35% of cells | 33.9% (41,101 of 121,184) | `make check-layout` |
 | Static IR drop | 3% of 0.7 V per rail at 1.25 times virus power (21 mV) | VDD 8.40 mV (1.20%) and VSS 9.65 mV (1.38%) at 1.0 times against the sign-off's 2.4%; own maps at 1.25 times: virus VDD 10.49 mV, VSS 12.06 mV, workload VDD 10.06 mV, VSS 10.02 mV; grid unchanged from the floorplan | sign-off, `make ir-maps`, `make check-layout` |
-| Clock skew | 80 ps in the core domain | 58.8 ps at SS, 45.5 ps at TT, 39.0 ps at FF over all 8,078 `clk` sinks; clock-pin slew 58.9 ps at SS, 52.7 ps at TT, 51.2 ps at FF against 60 | `make check-layout`, `make check-clock-slew`, sign-off |
-| Virus against workload | virus power above workload power | 32.88 mW against 26.51 mW of cell switching power; 80.75 mW for the virus in the sign-off, SRAMs at 3 mW each | `make power-compare`, sign-off |
+| Clock skew | 80 ps in the core domain | 58.7 ps at SS, 45.3 ps at TT, 38.5 ps at FF over all 8,078 `clk` sinks; clock-pin slew 57.7 ps at SS, 51.7 ps at TT, 50.0 ps at FF against 60 | `make check-layout`, `make check-clock-slew`, sign-off |
+| Virus against workload | virus power above workload power | 32.88 mW against 26.51 mW of cell switching power; 80.71 mW for the virus in the sign-off, SRAMs at 3 mW each | `make power-compare`, sign-off |
 | Coverage, mutants | 90% of lines and branches | 100% of lines (1,140) and branches (463); mutants 28 of 30 and 17 of 20 in control logic, survivors 11 and 19 (no output changes), 92, 96 and 97 | sign-off |
 | DRC, LVS | clean | 0 DRC violations in 74 sampled windows of 368; LVS connectivity trace passes (0 opens, 0 shorts) | sign-off |
 
@@ -110,9 +103,10 @@ Run n2 is another clean clone with an empty build folder at commit 891ba26,
 and its sign-off ran in that clone at commit 9cab3b4. Run rel1 is a clean
 clone of release commit a752d95 with an empty build folder, built and signed
 off by one `make signoff`. Run n3 is a clean clone of main with an empty
-build folder (its row in `runs/README.rst` names its passes); runs n4 to n7
-rebuilt its build from the first route ECO pass on at the commits that
-their rows name, and run n7 signed off in it.
+build folder (its row in `runs/README.rst` names its passes); runs n4 to n9
+rebuilt its build from the first route ECO pass on (run n8 from the
+threshold swaps on) at the commits that their rows name, and run n10
+signed off run n9's final database in it at commit 7fe91c5.
 Runs are listed in `runs/README.rst`, and the first full pass is recorded in
 `runs/first_full_pass.rst`. Figures that rest on the SRAMs' typical-only
 Liberty are estimates.
@@ -242,8 +236,8 @@ network 10.1%, and the 14,991 buffers that timing-driven global placement
 inserts at an overflow of 0.63 take 9.48 mW (16.3%) and 1,299.5 um2 (8.7% of
 the area). SLVT cells draw 88% of the 0.420 mW of leakage.
 
-What main holds since release 1.0 besides the fixes of R30 to R32, none of
-it signed off yet:
+What main holds since release 1.0 besides the fixes of R30 to R32, all of
+it in the build that run n10 signed off:
 
 - The die is 229.2 um x 152.8 um, exactly 3:2, around release 1.0's core,
   with the macros, pins, grid and bumps placed from its centre.
@@ -261,8 +255,9 @@ it signed off yet:
   net's loads moves onto a copy of its driver where the wire dominates,
   and otherwise the driver is sized up (57 ps on leaf nets, 60 ps on nets
   that feed clock buffers; `doc/plan.rst`, Clocking, and
-  `runs/clock_slew.rst`). On run n7's final database the check passes at
-  every corner (worst 58.9 ps at SS) and the clk spread is 58.8 ps at SS.
+  `runs/clock_slew.rst`). On run n9's final database the check passes at
+  every corner (worst 57.7 ps at SS) and the clk spread is 58.7 ps at SS
+  (run n10).
 - The final stage ends with hold swaps at FF read as the sign-off reads the
   port constraints, one corner with the parasitics read before the SDC,
   and fails on a setup miss at SS and on any slew, capacitance or fanout
@@ -316,10 +311,18 @@ flow, and their branches were not kept.
   -63.0 ps at global routing (release -57.6). Release 1.0 was built
   without it; run n3, built with it, inserted 1,927 hold buffers after the
   clock tree, and its later counts were not broken down by cause.
-- Electrical passed on run n9 only in a run of its own (`--only
-  electrical`), after the full `make signoff` failed it on the stale
-  pending row alone. No single sign-off run of main has ended in SIGNOFF
-  PASS, and the target table keeps run n7's other figures.
+- Main's sign-off (run n10) judged a final database built in stages in
+  one build folder at several commits, with the floorplan stage's stamps
+  once set back by hand (run n8). Main has not been rebuilt from an empty
+  build folder, so that rebuild and its figures are not shown; each
+  stage's stamps held the content of its inputs at commit 7fe91c5.
+- Hold at FF is +4.8 ps on the final database (run n10), the smallest
+  margin of the sign-off's slack items. The final stage reads FF and SS
+  only; TT is judged by the sign-off alone.
+- The route ECO's slew split holds signal nets 16 ps inside the 320 ps
+  limit. The 16 ps is a bound taken from the pin capacitance step between
+  threshold flavours, not a figure fitted to runs; the worst data slew of
+  run n9's final database is 303.0 ps at SS.
 - Release 1.0's placement estimate read the worst 100 setup endpoints 18 ps
   better than extracted and the mean clock arrival 22.2 ps late (the 326 ps
   median after the tree stage and the 265.5 ps mean of the final database
