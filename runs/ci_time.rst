@@ -274,3 +274,7 @@ parasitics and the electrical record), beside run n9's ``make signoff`` at
 Run ci16 ran the same way at commit 7fe91c5 (run n9's records and the empty
 pending file) and passed in 743 s (12 min 23 s). What ran beside it was
 not recorded, so it is an upper bound only.
+
+Run ci17 ran the same way at commit 20522ef (run n10's records), after run
+n10's sign-off had ended and before run n11 started, and passed in 842 s
+(14 min 2 s).
