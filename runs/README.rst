@@ -513,6 +513,16 @@ without macros unless marked.
      - 14,465
      - 121,184
      - ``make signoff`` in the same clone at commit 7fe91c5 (documents and the empty pending file after fa29636) on run n9's build; no flow stage ran again, the views were checked again; SIGNOFF PASS, 28 passed (not applicable: lock, frozen, antenna, rebuilt, levels, faults), every own check passes; hold +19.1 ps at SS, +14.3 ps at TT, +4.8 ps at FF; worst data slew 303.0 ps at SS and 290.6 ps at FF; clk spread 58.7 ps and clock-pin slew 57.7 ps at SS; IR VSS 9.65 mV at 1.0 times; 80.71 mW virus; about 70 min from the view checks to the verdict (signoff_n10.txt)
+   * - n11
+     - 1
+     - final database, sign-off stopped
+     - +0.6
+     -
+     - +6.3
+     -
+     -
+     - 121,176
+     - a clean clone of commit 20522ef beside the locked limits, with an empty build folder, ``make signoff THREADS=8``; synthesis, scan and both placement stages equal byte for byte to run n3's; the clock tree stage built the same buffers in another order, so its slew repair, which walks the database in order, resized other drivers (54.0 ps worst against run n3's 55.7 ps) and split no net; global routing -52.9 ps (TNS -9.19 ns); detailed routing 0 violations in 37 min at 39.9 GB; each route ECO pass left ``clkdelay_188_net`` over its 60 ps bound (69.2 ps and then 90.8 ps at SS on the extraction); final stage setup +0.6 ps at SS, hold +6.3 ps at FF; stopped during the sign-off when its session ended, so it gave no verdict
 
 Layout pictures
 ---------------

@@ -34,20 +34,19 @@ measured the core.
 The main branch fixes all three: the queue and sequencer changes of R30 and
 R31, with bench sequences in the `presets` run that fail on release 1.0's
 RTL, and a 229.2 um x 152.8 um die around the same core. It also carries
-the flow changes listed under Since release 1.0. Main is signed off at
-commit 7fe91c5 by run n10: `make signoff` in a clean checkout of that
-commit, on the build folder of run n9, ended `SIGNOFF PASS bichir_dfe: 28
-passed` (not applicable: lock, frozen, antenna, rebuilt, levels, faults)
-with every own check passing (`runs/signoff_n10.txt`). No flow stage ran
-again in run n10, since no input of any stage had changed; the views were
-checked again and the sign-off and own checks ran in full. Run n9's final
-database was built in that folder in stages: through detailed routing by
-run n3 at the commits that its row names, and from the first route ECO
-pass on at commit fa29636, whose flow files are those of 7fe91c5. In
-run n8 the floorplan stage's two stamps were set back by hand after an edit
-that was taken back (`runs/electrical_slew.rst`). Main has not been
-rebuilt from an empty build folder. The figures below are run
-n10's unless a row names another run. You rebuild release 1.0 with `make
+the flow changes listed under Since release 1.0. Main is not signed off,
+because no `make signoff` has rebuilt it from an empty build folder and
+given a verdict. Its last finished layout is run n9's final database, built
+in stages in one build folder at several commits (runs n3 to n9 in
+`runs/README.rst`), with the floorplan stage's two stamps once set back by
+hand (run n8). `make signoff` on that folder at commit 7fe91c5 (run n10)
+ran no flow stage and ended `SIGNOFF PASS bichir_dfe: 28 passed` (not
+applicable: lock, frozen, antenna, rebuilt, levels, faults) with every own
+check passing (`runs/signoff_n10.txt`), but a run on an existing build
+folder is not a sign-off. Run n11, a clean clone of commit 20522ef with an
+empty build folder, reached its final database and was stopped during its
+sign-off, so it gave no verdict. The figures below are run n10's unless a
+row names another run. You rebuild release 1.0 with `make
 signoff` at commit a752d95.
 
 The sign-off's `lock` item is not applicable in a clone without the locked
@@ -64,7 +63,7 @@ the way there from run m2
 
 ## Targets
 
-Figures are those of run n10 (the sign-off of run n9's final database at
+Figures are those of run n10 (`make signoff` on run n9's final database at
 commit 7fe91c5) unless another run is named. Release
 1.0's figures are those of run rel1 in `runs/signoff_rel1.txt`.
 "Sign-off" is the `signoff` command, and the own checks are the make
@@ -72,7 +71,7 @@ targets named.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.0 GHz, setup slack >= 0 | +1.2 ps WNS at SS (+224.9 ps at TT, +284.8 ps at FF), functional mode | sign-off |
+| Core clock, SS 0.63 V 100 C | 1.0 GHz, setup slack >= 0 | +1.2 ps WNS at SS (+237.3 ps at TT, +284.8 ps at FF), functional mode | sign-off |
 | Hold | 8 ps uncertainty, slack >= 0 | +19.1 ps at SS, +14.3 ps at TT, +4.8 ps at FF, in both modes | sign-off |
 | Decision loop | 700 ps at SS | 505.3 ps register to register (look-ahead form), propagated clocks, slack 345.1 ps | `make check-layout` |
 | APB clock | 200 MHz, 150 ps uncertainty | every `pclk` path and the `pclk` to `clk` register paths under their 1 ns maximum delay meet at every corner; their own slack was not read out for run n10 (run rel1: +1,990.9 ps and +206.8 ps) | sign-off |
@@ -85,9 +84,9 @@ targets named.
 | Pin edges, layers | samples north, soft south, txi and APB west, txo east; signals M1 to M7, M8 and M9 power only | floorplan check passes; signals routed on M2 to M7, 0 violations, 0 opens, 0 shorts, 782,897 um of wire | `make check-floorplan`, sign-off |
 | Electrical | Liberty's and the SDC's slew and capacitance limits | 0 pins over at SS, TT and FF in both modes; worst data slew 303.0 ps at SS, 280.0 ps at TT, 290.6 ps at FF against 320 ps; worst load 18.3 fF against 23.04 fF (`runs/electrical_slew.rst`) | sign-off |
 | SLVT share | at most 35% of cells | 33.9% (41,101 of 121,184) | `make check-layout` |
-| Static IR drop | 3% of 0.7 V per rail at 1.25 times virus power (21 mV) | VDD 8.40 mV (1.20%) and VSS 9.65 mV (1.38%) at 1.0 times against the sign-off's 2.4%; own maps at 1.25 times: virus VDD 10.49 mV, VSS 12.06 mV, workload VDD 10.06 mV, VSS 10.02 mV; grid unchanged from the floorplan | sign-off, `make ir-maps`, `make check-layout` |
+| Static IR drop | 3% of 0.7 V per rail at 1.25 times virus power (21 mV) | VDD 8.40 mV (1.20%) and VSS 9.65 mV (1.38%) at 1.0 times against the sign-off's 2.4%; own maps at 1.25 times in run n7: virus VDD 10.49 mV, VSS 12.06 mV, workload VDD 10.06 mV, VSS 10.02 mV; grid unchanged from the floorplan | sign-off, `make ir-maps`, `make check-layout` |
 | Clock skew | 80 ps in the core domain | 58.7 ps at SS, 45.3 ps at TT, 38.5 ps at FF over all 8,078 `clk` sinks; clock-pin slew 57.7 ps at SS, 51.7 ps at TT, 50.0 ps at FF against 60 | `make check-layout`, `make check-clock-slew`, sign-off |
-| Virus against workload | virus power above workload power | 32.88 mW against 26.51 mW of cell switching power; 80.71 mW for the virus in the sign-off, SRAMs at 3 mW each | `make power-compare`, sign-off |
+| Virus against workload | virus power above workload power | 32.88 mW against 26.51 mW of cell switching power in run n7; 80.71 mW for the virus in the sign-off, SRAMs at 3 mW each | `make power-compare`, sign-off |
 | Coverage, mutants | 90% of lines and branches | 100% of lines (1,140) and branches (463); mutants 28 of 30 and 17 of 20 in control logic, survivors 11 and 19 (no output changes), 92, 96 and 97 | sign-off |
 | DRC, LVS | clean | 0 DRC violations in 74 sampled windows of 368; LVS connectivity trace passes (0 opens, 0 shorts) | sign-off |
 
@@ -106,7 +105,7 @@ off by one `make signoff`. Run n3 is a clean clone of main with an empty
 build folder (its row in `runs/README.rst` names its passes); runs n4 to n9
 rebuilt its build from the first route ECO pass on (run n8 from the
 threshold swaps on) at the commits that their rows name, and run n10
-signed off run n9's final database in it at commit 7fe91c5.
+ran `make signoff` on run n9's final database in it at commit 7fe91c5.
 Runs are listed in `runs/README.rst`, and the first full pass is recorded in
 `runs/first_full_pass.rst`. Figures that rest on the SRAMs' typical-only
 Liberty are estimates.
@@ -237,7 +236,7 @@ inserts at an overflow of 0.63 take 9.48 mW (16.3%) and 1,299.5 um2 (8.7% of
 the area). SLVT cells draw 88% of the 0.420 mW of leakage.
 
 What main holds since release 1.0 besides the fixes of R30 to R32, all of
-it in the build that run n10 signed off:
+it in run n9's final database:
 
 - The die is 229.2 um x 152.8 um, exactly 3:2, around release 1.0's core,
   with the macros, pins, grid and bumps placed from its centre.
@@ -311,11 +310,6 @@ flow, and their branches were not kept.
   -63.0 ps at global routing (release -57.6). Release 1.0 was built
   without it; run n3, built with it, inserted 1,927 hold buffers after the
   clock tree, and its later counts were not broken down by cause.
-- Main's sign-off (run n10) judged a final database built in stages in
-  one build folder at several commits, with the floorplan stage's stamps
-  once set back by hand (run n8). Main has not been rebuilt from an empty
-  build folder, so that rebuild and its figures are not shown; each
-  stage's stamps held the content of its inputs at commit 7fe91c5.
 - Hold at FF is +4.8 ps on the final database (run n10), the smallest
   margin of the sign-off's slack items. The final stage reads FF and SS
   only; TT is judged by the sign-off alone.
