@@ -523,13 +523,23 @@ without macros unless marked.
      -
      - 121,176
      - a clean clone of commit 20522ef beside the locked limits, with an empty build folder, ``make signoff THREADS=8``; synthesis, scan and both placement stages equal byte for byte to run n3's; the clock tree stage built the same buffers in another order, so its slew repair, which walks the database in order, resized other drivers (54.0 ps worst against run n3's 55.7 ps) and split no net; global routing -52.9 ps (TNS -9.19 ns); detailed routing 0 violations in 37 min at 39.9 GB; each route ECO pass left ``clkdelay_188_net`` over its 60 ps bound (69.2 ps and then 90.8 ps at SS on the extraction); final stage setup +0.6 ps at SS, hold +6.3 ps at FF; stopped during the sign-off when its session ended, so it gave no verdict
+   * - n12
+     - 1
+     - final database, GDS, sign-off
+     - +4.0
+     -
+     - +7.4
+     -
+     - 14,456
+     - 121,093
+     - a clean clone of commit e4c73de beside the locked limits, with an empty build folder, one ``make signoff THREADS=8`` (3 h 56 min to the final database); global routing -43.0 ps (TNS -4.62 ns); detailed routing 0 violations in 50 min at 39.8 GB; first route ECO pass 9 slew splits (3 onto copies), clock slew repair 5 splits and 7 resizes, none left over the bound, 0 violations; second pass from 0.0 ps, 1 slew split, no clock net over its bound; final stage setup +4.0 ps at SS, hold +7.4 ps at FF after 1 swap; SLVT 33.7%; GDS, views, own checks and sign-off 1 h 36 min more; ``make signoff``: SIGNOFF PASS, 29 passed (not applicable: frozen, antenna, rebuilt, levels, faults; the lock compared and passed), every own check passes; clk spread 64.0 ps and clock-pin slew 58.5 ps at SS; decision loop 510.4 ps; IR maps at 1.25 times: virus VDD 10.49 mV, VSS 11.93 mV (signoff_n12.txt)
 
 Layout pictures
 ---------------
 
-``layout.png`` shows run n9's final database by design unit. It is written by
+``layout.png`` shows run n12's final database by design unit. It is written by
 ``make picture`` (``scripts/placement_dump.tcl`` and
-``scripts/unit_picture.py``) from ``6_final.odb`` of run n9, in about 30 s.
+``scripts/unit_picture.py``) from ``6_final.odb`` of run n12, in about 30 s.
 Registers keep their RTL hierarchy after flat synthesis, so each register takes
 the unit of its instance path and each macro that of its wrapper. The gates
 (``_123456_``) and the buffers of timing repair (``place*``, ``rebuffer*``,
@@ -551,42 +561,42 @@ as thin lines down their middles (VDD magenta, VSS black).
      - Cells
      - Registers under
    * - FIR
-     - 24,258
+     - 24,263
      - ``u_datapath.u_fir``
    * - Derotator
-     - 12,460
+     - 12,458
      - ``u_datapath.u_derotator``
    * - Slicer and DFE
      - 32,924
      - ``u_feedback``, ``u_error``, ``u_error_monitor``
    * - LMS and phase updates
-     - 25,994
+     - 25,988
      - ``u_fir_update``, ``u_rotate_back``, ``g_sample``, ``fir_held``, ``g_angle``
    * - Context banks
-     - 11,114
+     - 11,123
      - ``u_datapath.u_banks``
    * - Buffers and sequencer
-     - 6,289
+     - 6,277
      - ``u_input``, ``u_output``, ``u_sequencer``, the macro wrappers, the
        datapath's stage tags
    * - APB and registers
-     - 2,622
+     - 2,621
      - ``u_apb_bridge``, ``u_core_regs``, the reset synchronizers
    * - Transmit bus
      - 2,094
      - ``u_tx_stage``
    * - Clock tree and gates
-     - 1,108
+     - 1,106
      - ``clkbuf*``, ``clkleaf*``, ``clkdelay*`` and every ICG, by name
    * - Hold buffers
-     - 2,275
+     - 2,192
      - ``hold*``, by name
    * - Not reached by the walk
-     - 46
+     - 47
      - cells on nets of more than 64 pins only
 
-The 121,184 cells are those of run n9's final database. The fill and tap
-cells (159,863) are grey, and the macro halos and channels without rows are white.
+The 121,093 cells are those of run n12's final database. The fill and tap
+cells (159,835) are grey, and the macro halos and channels without rows are white.
 
 .. image:: layout.png
    :width: 700

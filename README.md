@@ -34,24 +34,18 @@ measured the core.
 The main branch fixes all three: the queue and sequencer changes of R30 and
 R31, with bench sequences in the `presets` run that fail on release 1.0's
 RTL, and a 229.2 um x 152.8 um die around the same core. It also carries
-the flow changes listed under Since release 1.0. Main is not signed off,
-because no `make signoff` has rebuilt it from an empty build folder and
-given a verdict. Its last finished layout is run n9's final database, built
-in stages in one build folder at several commits (runs n3 to n9 in
-`runs/README.rst`), with the floorplan stage's two stamps once set back by
-hand (run n8). `make signoff` on that folder at commit 7fe91c5 (run n10)
-ran no flow stage and ended `SIGNOFF PASS bichir_dfe: 28 passed` (not
-applicable: lock, frozen, antenna, rebuilt, levels, faults) with every own
-check passing (`runs/signoff_n10.txt`), but a run on an existing build
-folder is not a sign-off. Run n11, a clean clone of commit 20522ef with an
-empty build folder, reached its final database and was stopped during its
-sign-off, so it gave no verdict. The figures below are run n10's unless a
-row names another run. You rebuild release 1.0 with `make
+the flow changes listed under Since release 1.0. Main is signed off at
+commit e4c73de by run n12. In a clean clone of that commit beside the
+specification's locked limits, with an empty build folder, one `make signoff
+THREADS=8` built the block from synthesis to the final database, GDS and
+views, and ended `SIGNOFF PASS bichir_dfe: 29 passed` (not applicable: frozen, antenna, rebuilt, levels, faults) with every own check
+passing (`runs/signoff_n12.txt`). The commits after e4c73de change documents
+only. The figures below are run n12's unless a row names another run. You rebuild release 1.0 with `make
 signoff` at commit a752d95.
 
 The sign-off's `lock` item is not applicable in a clone without the locked
 limits beside it. It is compared, and passes, in the project's own checkout
-and in run rel1. Run rel1's figures are in `runs/signoff_rel1.txt`, and
+and in runs rel1 and n12. Run rel1's figures are in `runs/signoff_rel1.txt`, and
 the way there from run m2
 (`SIGNOFF OPEN`, -42.2 ps at SS and 198 ps of clock skew) is in
 `runs/rtl_path_fixes.rst`, `runs/rc_correlation.rst` and
@@ -59,34 +53,34 @@ the way there from run m2
 
 ![Layout of the final database by design unit](runs/layout.png)
 
-*Run n9's final database (`make picture`): standard cells coloured by the design unit of the registers they connect to, the four SRAMs by role, M8 and M9 straps as thin lines, bumps as discs.*
+*Run n12's final database (`make picture`): standard cells coloured by the design unit of the registers they connect to, the four SRAMs by role, M8 and M9 straps as thin lines, bumps as discs.*
 
 ## Targets
 
-Figures are those of run n10 (`make signoff` on run n9's final database at
-commit 7fe91c5) unless another run is named. Release
+Figures are those of run n12 (`make signoff` from an empty build folder at
+commit e4c73de) unless another run is named. Release
 1.0's figures are those of run rel1 in `runs/signoff_rel1.txt`.
 "Sign-off" is the `signoff` command, and the own checks are the make
 targets named.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.0 GHz, setup slack >= 0 | +1.2 ps WNS at SS (+237.3 ps at TT, +284.8 ps at FF), functional mode | sign-off |
-| Hold | 8 ps uncertainty, slack >= 0 | +19.1 ps at SS, +14.3 ps at TT, +4.8 ps at FF, in both modes | sign-off |
-| Decision loop | 700 ps at SS | 505.3 ps register to register (look-ahead form), propagated clocks, slack 345.1 ps | `make check-layout` |
-| APB clock | 200 MHz, 150 ps uncertainty | every `pclk` path and the `pclk` to `clk` register paths under their 1 ns maximum delay meet at every corner; their own slack was not read out for run n10 (run rel1: +1,990.9 ps and +206.8 ps) | sign-off |
-| Scan shift | 100 MHz | +4,888.0 ps setup at SS and +4.8 ps hold at FF in the shift mode | sign-off |
-| Port delays | samples 400 ps, soft outputs 450 ps, transmit bus 550 ps, APB 2.0 ns | every port path meets in both modes at every corner; port registers of `clk` within 20.4 ps of the mean at SS (limit 50 ps) | sign-off |
+| Core clock, SS 0.63 V 100 C | 1.0 GHz, setup slack >= 0 | +4.0 ps WNS at SS (+237.4 ps at TT, +286.0 ps at FF), functional mode | sign-off |
+| Hold | 8 ps uncertainty, slack >= 0 | +18.7 ps at SS, +13.1 ps at TT, +7.4 ps at FF, in both modes | sign-off |
+| Decision loop | 700 ps at SS | 510.4 ps register to register (look-ahead form), propagated clocks, slack 338.0 ps | `make check-layout` |
+| APB clock | 200 MHz, 150 ps uncertainty | every `pclk` path and the `pclk` to `clk` register paths under their 1 ns maximum delay meet at every corner; worst `pclk` setup slack +2,126.6 ps at SS, and +273.5 ps at SS on the bridge to core register paths under their maximum delay (setup reports of the sign-off) | sign-off |
+| Scan shift | 100 MHz | +4,889.8 ps setup at SS and +7.4 ps hold at FF in the shift mode | sign-off |
+| Port delays | samples 400 ps, soft outputs 450 ps, transmit bus 550 ps, APB 2.0 ns | every port path meets in both modes at every corner; port registers of `clk` within 22.0 ps of the mean at SS (limit 50 ps) | sign-off |
 | Throughput | 0.99 symbols per lane cycle or more | 1.0000 (bench `+test=workload`) | sign-off |
 | Full scan | 16 chains balanced within one flop | 16 chains of 517 flip-flops; `make scan-sim` shifts all 16 on the final netlist | `make scan-sim` |
-| Clock gating | throughout | the RTL's clock gates copied beside their registers; equivalence with the RTL passes; the gate count was not read out for run n10 (run rel1: 663) | sign-off |
+| Clock gating | throughout | the RTL's clock gates copied beside their registers; equivalence with the RTL passes; the gate count was not read out for run n12 (run rel1: 663) | sign-off |
 | Outline | 3:2, west to east, 52% utilization at freeze | 229.2 x 152.8 um die (ratio 1.5000, 35,021.76 um2) around the 223.884 x 149.310 um core, 47.1% full; release 1.0's die was 227.988 x 153.630 um (ratio 1.484, a miss) | `make check-floorplan`, sign-off (`goals`), `make check-layout` |
-| Pin edges, layers | samples north, soft south, txi and APB west, txo east; signals M1 to M7, M8 and M9 power only | floorplan check passes; signals routed on M2 to M7, 0 violations, 0 opens, 0 shorts, 782,897 um of wire | `make check-floorplan`, sign-off |
-| Electrical | Liberty's and the SDC's slew and capacitance limits | 0 pins over at SS, TT and FF in both modes; worst data slew 303.0 ps at SS, 280.0 ps at TT, 290.6 ps at FF against 320 ps; worst load 18.3 fF against 23.04 fF (`runs/electrical_slew.rst`) | sign-off |
-| SLVT share | at most 35% of cells | 33.9% (41,101 of 121,184) | `make check-layout` |
-| Static IR drop | 3% of 0.7 V per rail at 1.25 times virus power (21 mV) | VDD 8.40 mV (1.20%) and VSS 9.65 mV (1.38%) at 1.0 times against the sign-off's 2.4%; own maps at 1.25 times in run n7: virus VDD 10.49 mV, VSS 12.06 mV, workload VDD 10.06 mV, VSS 10.02 mV; grid unchanged from the floorplan | sign-off, `make ir-maps`, `make check-layout` |
-| Clock skew | 80 ps in the core domain | 58.7 ps at SS, 45.3 ps at TT, 38.5 ps at FF over all 8,078 `clk` sinks; clock-pin slew 57.7 ps at SS, 51.7 ps at TT, 50.0 ps at FF against 60 | `make check-layout`, `make check-clock-slew`, sign-off |
-| Virus against workload | virus power above workload power | 32.88 mW against 26.51 mW of cell switching power in run n7; 80.71 mW for the virus in the sign-off, SRAMs at 3 mW each | `make power-compare`, sign-off |
+| Pin edges, layers | samples north, soft south, txi and APB west, txo east; signals M1 to M7, M8 and M9 power only | floorplan check passes; signals routed on M2 to M7, 0 violations, 0 opens, 0 shorts, 7.8147e5 um of wire | `make check-floorplan`, sign-off |
+| Electrical | Liberty's and the SDC's slew and capacitance limits | 0 pins over at SS, TT and FF in both modes; worst data slew 302.5 ps at SS, 276.7 ps at TT, 282.9 ps at FF against 320 ps; worst load 17.44 fF against 23.04 fF | sign-off |
+| SLVT share | at most 35% of cells | 33.7% (40,827 of 121,093) | `make check-layout` |
+| Static IR drop | 3% of 0.7 V per rail at 1.25 times virus power (21 mV) | VDD 8.40 mV (1.20%) and VSS 9.54 mV (1.36%) at 1.0 times against the sign-off's 2.4%; own maps at 1.25 times: virus VDD 10.49 mV, VSS 11.93 mV, workload VDD 10.07 mV, VSS 10.03 mV; grid unchanged from the floorplan | sign-off, `make ir-maps`, `make check-layout` |
+| Clock skew | 80 ps in the core domain | 64.0 ps at SS, 51.5 ps at TT, 44.1 ps at FF over all 8,078 `clk` sinks; clock-pin slew 58.5 ps at SS, 52.9 ps at TT, 51.2 ps at FF against 60 | `make check-layout`, `make check-clock-slew`, sign-off |
+| Virus against workload | virus power above workload power | 32.79 mW against 26.44 mW of cell switching power; 80.56 mW for the virus in the sign-off, SRAMs at 3 mW each | `make power-compare`, sign-off |
 | Coverage, mutants | 90% of lines and branches | 100% of lines (1,140) and branches (463); mutants 28 of 30 and 17 of 20 in control logic, survivors 11 and 19 (no output changes), 92, 96 and 97 | sign-off |
 | DRC, LVS | clean | 0 DRC violations in 74 sampled windows of 368; LVS connectivity trace passes (0 opens, 0 shorts) | sign-off |
 
@@ -106,6 +100,9 @@ build folder (its row in `runs/README.rst` names its passes); runs n4 to n9
 rebuilt its build from the first route ECO pass on (run n8 from the
 threshold swaps on) at the commits that their rows name, and run n10
 ran `make signoff` on run n9's final database in it at commit 7fe91c5.
+Run n11 is a clean clone of commit 20522ef with an empty build folder,
+stopped during its sign-off. Run n12 is a clean clone of commit e4c73de
+with an empty build folder, built and signed off by one `make signoff`.
 Runs are listed in `runs/README.rst`, and the first full pass is recorded in
 `runs/first_full_pass.rst`. Figures that rest on the SRAMs' typical-only
 Liberty are estimates.
@@ -192,7 +189,9 @@ its final database at 8 threads, and its `make signoff` 1 h 32 min. Run
 rel1 took 4 h 10 min to its final database (in two sittings: stopped by hand
 at the start of the second route ECO pass and resumed 20 minutes later), and
 its views, own checks and sign-off 2 h 13 min more beside two clock tree
-trials.
+trials. Run n12 took 3 h 56 min to its final database, with detailed routing
+in 50 min at a 39.8 GB peak, and 1 h 36 min more for its GDS, views, own
+checks and sign-off.
 
 The sign-off command's coverage and mutant checks need every listed bench run
 to pass. The `reset_reads` run failed on a known miss until the fix of
@@ -236,7 +235,7 @@ inserts at an overflow of 0.63 take 9.48 mW (16.3%) and 1,299.5 um2 (8.7% of
 the area). SLVT cells draw 88% of the 0.420 mW of leakage.
 
 What main holds since release 1.0 besides the fixes of R30 to R32, all of
-it in run n9's final database:
+it in run n12's build:
 
 - The die is 229.2 um x 152.8 um, exactly 3:2, around release 1.0's core,
   with the macros, pins, grid and bumps placed from its centre.
@@ -254,9 +253,8 @@ it in run n9's final database:
   net's loads moves onto a copy of its driver where the wire dominates,
   and otherwise the driver is sized up (57 ps on leaf nets, 60 ps on nets
   that feed clock buffers; `doc/plan.rst`, Clocking, and
-  `runs/clock_slew.rst`). On run n9's final database the check passes at
-  every corner (worst 57.7 ps at SS) and the clk spread is 58.7 ps at SS
-  (run n10).
+  `runs/clock_slew.rst`). On run n12's final database the check passes at
+  every corner (worst 58.5 ps at SS) and the clk spread is 64.0 ps at SS.
 - The final stage ends with hold swaps at FF read as the sign-off reads the
   port constraints, one corner with the parasitics read before the SDC,
   and fails on a setup miss at SS and on any slew, capacitance or fanout
@@ -310,13 +308,32 @@ flow, and their branches were not kept.
   -63.0 ps at global routing (release -57.6). Release 1.0 was built
   without it; run n3, built with it, inserted 1,927 hold buffers after the
   clock tree, and its later counts were not broken down by cause.
-- Hold at FF is +4.8 ps on the final database (run n10), the smallest
+- Hold at FF is +7.4 ps on the final database, the smallest
   margin of the sign-off's slack items. The final stage reads FF and SS
   only; TT is judged by the sign-off alone.
 - The route ECO's slew split holds signal nets 16 ps inside the 320 ps
   limit. The 16 ps is a bound taken from the pin capacitance step between
   threshold flavours, not a figure fitted to runs; the worst data slew of
-  run n9's final database is 303.0 ps at SS.
+  run n12's final database is 302.5 ps at SS.
+- The flow does not repeat exactly from an empty build folder. Runs n3
+  and n11 built synthesis, scan and both placement stages equal byte for
+  byte (md5), but TritonCTS created the same buffers in a different order.
+  The clock tree stage's slew repair (`repair_tree_slew` in
+  `flow/clock_leaves.tcl`) walks the database in that order and resizes as
+  it goes, so the two trees, and every stage after them, differ. Global
+  routing read -96.4 ps in run n3, -52.9 ps in run n11 and -43.0 ps in run
+  n12. Walking the tree's nets in name order would remove this cause. It
+  is not made, because it changes the tree of the signed-off build.
+- The route ECO's clock ladder names only one RVT cell
+  (BUFx2_ASAP7_75t_R). A clock driver that a first round sizes to an RVT
+  twin (BUFx4_ASAP7_75t_R, say) is no longer found in the ladder, so a
+  later round does not size it up, splits it only where the wire
+  dominates, and otherwise reports it as over the bound at the top of its
+  ladder. Run n11 reported `clkdelay_188_net` so in both passes (69.2 ps
+  and then 90.8 ps at SS on their extractions), and its final stage then
+  found no slew violation. In run n12 the same
+  net was sized to BUFx4_ASAP7_75t_R and the second pass found no clock
+  net over its bound.
 - Release 1.0's placement estimate read the worst 100 setup endpoints 18 ps
   better than extracted and the mean clock arrival 22.2 ps late (the 326 ps
   median after the tree stage and the 265.5 ps mean of the final database
