@@ -278,3 +278,7 @@ not recorded, so it is an upper bound only.
 Run ci17 ran the same way at commit 20522ef (run n10's records), after run
 n10's sign-off had ended and before run n11 started, and passed in 842 s
 (14 min 2 s).
+
+Run ci18 ran the same way at commit a8880b7, whose code and flow files are
+those of the signed-off commit e4c73de, beside the last 20 minutes of run
+n12's sign-off, and passed in 1,183 s (19 min 43 s). That is an upper bound.
