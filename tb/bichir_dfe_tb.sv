@@ -1072,12 +1072,14 @@ module bichir_dfe_tb;
       push_sample(lane, symbol == 0, tag, virus_data ? virus_sample(symbol) : random_sample());
   endtask
 
-  // one round of symbol-interleaved traffic, cycle 4k+c carrying context c
-  task automatic push_interleaved_round(int lane);
+  // one round of symbol-interleaved traffic, cycle 4k+c carrying context c,
+  // or context 3-c when reversed
+  task automatic push_interleaved_round(int lane, bit reversed = 0);
     /*verilator unroll_disable*/
     for (int symbol = 0; symbol < BLOCK_SYMBOLS; symbol++) begin
       /*verilator unroll_disable*/
-      for (int slot = 0; slot < 4; slot++) push_sample(lane, symbol == 0, 4 * lane + slot, random_sample());
+      for (int slot = 0; slot < 4; slot++)
+        push_sample(lane, symbol == 0, 4 * lane + (reversed ? 3 - slot : slot), random_sample());
     end
   endtask
 
@@ -1457,6 +1459,30 @@ module bichir_dfe_tb;
       push_idle(0, 60);
     end
     drain(1000);
+
+    // At the start of the last block of a round no complete block waits
+    // behind it, so the early load takes the open block whose first symbol
+    // came first (interface, Block order and early load). With the contexts
+    // opening from 3 down to 0 that is context 3, the next block to run. Any
+    // other choice finds its context in a bank already, so context 3 misses
+    // at its start and every later block waits 12 cycles more, round after
+    // round, until the queue holds the next block at each start. The latency
+    // is therefore held constant from the first round on, when the lane
+    // starts idle.
+    note("interleaved rounds with the contexts opening from 3 down to 0, latency held constant from the first");
+    /*verilator unroll_disable*/
+    for (int context_id = 0; context_id < CONTEXTS; context_id++) latency_known[context_id] = 0;
+    latency_from_cycle = cycle;
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 12; round++) push_interleaved_round(0, 1'b1);
+    drain(2000);
+    latency_from_cycle = NEVER;
+    /*verilator unroll_disable*/
+    for (int context_id = 0; context_id < CONTEXTS; context_id++) begin
+      if (!latency_known[context_id]) fail($sformatf("context %0d: no completion-to-output latency measured in reversed rounds", context_id));
+      else note($sformatf("context %0d: completion-to-output latency %0d cycles in reversed rounds", context_id, latency_first[context_id]));
+      latency_known[context_id] = 0;
+    end
 
     note("random orders with gaps");
     /*verilator unroll_disable*/
