@@ -34,7 +34,10 @@ while its check measured the core. The last column names the bench run
        while the current block runs, chosen as the next queued block or the
        oldest open block.
      - ``+test=workload`` (interleaved traffic, no overflow, constant
-       completion-to-read time), ``+test=errors``
+       completion-to-read time), ``+test=orders`` (interleaved rounds with
+       the contexts opening from 3 down to 0, where only the oldest open
+       block as the guess keeps the completion-to-output time constant from
+       the first round), ``+test=errors``
    * - R2
      - Input and processing both run at one symbol per cycle, so every late load
        or APB read-modify-write in the store delays the lane for good. About

@@ -533,6 +533,16 @@ without macros unless marked.
      - 14,456
      - 121,093
      - a clean clone of commit e4c73de beside the locked limits, with an empty build folder, one ``make signoff THREADS=8`` (3 h 56 min to the final database); global routing -43.0 ps (TNS -4.62 ns); detailed routing 0 violations in 50 min at 39.8 GB; first route ECO pass 9 slew splits (3 onto copies), clock slew repair 5 splits and 7 resizes, none left over the bound, 0 violations; second pass from 0.0 ps, 1 slew split, no clock net over its bound; final stage setup +4.0 ps at SS, hold +7.4 ps at FF after 1 swap; SLVT 33.7%; GDS, views, own checks and sign-off 1 h 36 min more; ``make signoff``: SIGNOFF PASS, 29 passed (not applicable: frozen, antenna, rebuilt, levels, faults; the lock compared and passed), every own check passes; clk spread 64.0 ps and clock-pin slew 58.5 ps at SS; decision loop 510.4 ps; IR maps at 1.25 times: virus VDD 10.49 mV, VSS 11.93 mV (signoff_n12.txt)
+   * - fn1
+     - 1
+     - function checks
+     -
+     -
+     -
+     -
+     -
+     -
+     - the sign-off's function items at commit b2ca85c (bench with interleaved rounds whose contexts open from 3 down to 0 in the ``orders`` run) in the project's checkout beside the locked limits, as three ``signoff run --only`` runs side by side (lock, design and bench at -j 2 in 1,241 s; coverage at -j 4 in 1,305 s; mutants at -j 8 in 1,395 s): lock, design, bench, coverage and mutants pass; 100% of lines (1,140) and branches (463); mutants 28 of 30 and 17 of 20 in control logic, survivors 11, 19, 92, 96 and 97 as before. The fault that makes the early load guess the lowest open context (line 200 of ``lane_input_buffer.sv``, the clear of the open-block order taken when the context itself does not open a block) applied to a copy of the RTL under ``make bench-lane-checks LANE_CHECK_RTL=...``: ``orders`` fails at cycle 6587 (lane 0 context 3: completion-to-output latency 70 cycles, earlier blocks had 46) and the other 11 runs pass; the unchanged RTL passes all 12, with latencies of 46, 77, 108 and 139 cycles for contexts 3, 2, 1 and 0 in the reversed rounds
 
 Layout pictures
 ---------------
