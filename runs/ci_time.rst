@@ -282,3 +282,8 @@ n10's sign-off had ended and before run n11 started, and passed in 842 s
 Run ci18 ran the same way at commit a8880b7, whose code and flow files are
 those of the signed-off commit e4c73de, beside the last 20 minutes of run
 n12's sign-off, and passed in 1,183 s (19 min 43 s). That is an upper bound.
+
+Run ci19 ran the same way at commit c62d310 (the bench's reversed
+interleaved rounds in the ``orders`` run and run fn1's records) with no flow
+or sign-off run beside it, and passed in 1,408 s (23 min 28 s), bound by the
+mutant check (1,403 s).
